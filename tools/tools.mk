@@ -29,9 +29,10 @@ layout = mkdir -p $(dir $(2)) && $(3) $(PINNED) $(PNR) -threads $(THREADS) -exit
 picture = mkdir -p $(dir $(2)) && $(3) QT_QPA_PLATFORM=offscreen $(PINNED) $(VIEWER) -no_init -exit $(1) \
           > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-# $(call stream,SCRIPT,DEF,GDS,LOG): a DEF streamed to GDS with the kit's
-# cell layouts
+# $(call stream,SCRIPT,DEF,GDS,LOG,LEFS,BLOCK_GDS): a DEF streamed to GDS
+# with the kit's cell layouts and those of hardened blocks (comma lists)
 stream = mkdir -p $(dir $(3)) && $(PINNED) $(STREAMER) -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3) \
+         -rd macro_lef=$(5) -rd macro_gds=$(6) \
          > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 # ----------------------------------------------------------------------------
