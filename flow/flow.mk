@@ -12,11 +12,11 @@
 # tile-finish     filled tile, per-mode reports, netlist and SPEF a corner
 # tile-gds        GDS of the finished tile, cells kept as instances
 # tile-views      abstract LEF and one Liberty view a corner of the routed tile
-# tile-eqcheck    tile netlist proved equal to the RTL
+# tile-equivalence    tile netlist proved equal to the RTL
 # top-synth       top netlist with the tile as a black box, build/ibis_top/synth/ibis_top.v
-# top-eqcheck     top netlist proved equal to the RTL, the tile as a black box
+# top-equivalence     top netlist proved equal to the RTL, the tile as a black box
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views tile-eqcheck top-synth top-eqcheck FORCE
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views tile-equivalence top-synth top-equivalence FORCE
 
 TILE_BUILD := $(BUILD)/ibis_tile
 TOP_BUILD  := $(BUILD)/ibis_top
@@ -81,27 +81,27 @@ $(TILE_BUILD)/%/ibis_tile.png: $(TILE_BUILD)/%/ibis_tile.def flow/tile/picture.t
 	$(call picture,flow/tile/picture.tcl,$(@D)/picture.log,BUILD_DIR=$(TILE_BUILD) PICTURE_STAGE=$*)
 
 # Timing of the finished tile in each test mode, one session a mode
-$(TILE_BUILD)/finish/ibis_tile.%.rpt: $(TILE_BUILD)/finish/ibis_tile.def flow/tile/modes.tcl
-	$(call layout,flow/tile/modes.tcl,$(@D)/modes_$*.log,BUILD_DIR=$(TILE_BUILD) SIGNOFF_MODE=$*)
+$(TILE_BUILD)/finish/ibis_tile.%.rpt: $(TILE_BUILD)/finish/ibis_tile.def flow/modes.tcl
+	$(call layout,flow/modes.tcl,$(@D)/modes_$*.log,BUILD_DIR=$(TILE_BUILD) MODE_LEVEL=tile SIGNOFF_MODE=$*)
 
 $(TILE_BUILD)/gds/inputs.sha: $(TILE_BUILD)/finish/ibis_tile.def FORCE
-	@$(call stamp,$< flow/tile/stream.py)
+	@$(call stamp,$< flow/stream.py)
 
 $(TILE_BUILD)/gds/ibis_tile.gds: $(TILE_BUILD)/gds/inputs.sha
-	$(call stream,flow/tile/stream.py,$(TILE_BUILD)/finish/ibis_tile.def,$@,$(@D)/stream.log)
+	$(call stream,flow/stream.py,$(TILE_BUILD)/finish/ibis_tile.def,$@,$(@D)/stream.log)
 
 $(TILE_BUILD)/views/inputs.sha: $(TILE_BUILD)/finish/ibis_tile.def FORCE
-	@$(call stamp,$< $(TILE_BUILD)/finish/ibis_tile.spef $(TILE_SDC) $(TILE_SETTINGS) flow/tile/views.tcl)
+	@$(call stamp,$< $(TILE_BUILD)/finish/ibis_tile.spef $(TILE_SDC) $(TILE_SETTINGS) flow/views.tcl)
 
 # One session a corner, so that no view takes another corner's delays
 $(TILE_BUILD)/views/ibis_tile_%.lib: $(TILE_BUILD)/views/inputs.sha
-	$(call layout,flow/tile/views.tcl,$(@D)/views_$*.log,BUILD_DIR=$(TILE_BUILD) VIEW_CORNER=$*)
+	$(call layout,flow/views.tcl,$(@D)/views_$*.log,BUILD_DIR=$(TILE_BUILD) VIEW_LEVEL=tile VIEW_CORNER=$*)
 
 $(TILE_BUILD)/views/ibis_tile.lef: $(TILE_BUILD)/views/ibis_tile_SS.lib
 
-# The last netlist of the flow, the placed one, against the RTL
-tile-eqcheck: $(TILE_BUILD)/place/ibis_tile.def
-	NETLIST=$(TILE_BUILD)/place/ibis_tile.v $(call equivalence,ibis_tile,$(TILE_BUILD)/synth,$(TILE_BUILD)/equivalence,,$(RTL_FILES))
+# The routed and filled netlist against the RTL
+tile-equivalence: $(TILE_BUILD)/finish/ibis_tile.def
+	NETLIST=$(TILE_BUILD)/finish/ibis_tile.v $(call equivalence,ibis_tile,$(TILE_BUILD)/synth,$(TILE_BUILD)/equivalence,,$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -115,7 +115,7 @@ $(TOP_BUILD)/synth/inputs.sha: FORCE
 $(TOP_BUILD)/synth/ibis_top.v: $(TOP_BUILD)/synth/inputs.sha
 	$(call synthesize,ibis_top,$(@D),$(TOP_SDC),blackbox=ibis_tile $(RTL_FILES))
 
-top-eqcheck: $(TOP_BUILD)/place/ibis_top.def
-	NETLIST=$(TOP_BUILD)/place/ibis_top.v $(call equivalence,ibis_top,$(TOP_BUILD)/synth,$(TOP_BUILD)/equivalence,ibis_tile,$(RTL_FILES))
+top-equivalence: $(TOP_BUILD)/finish/ibis_top.def
+	NETLIST=$(TOP_BUILD)/finish/ibis_top.v $(call equivalence,ibis_top,$(TOP_BUILD)/synth,$(TOP_BUILD)/equivalence,ibis_tile,$(RTL_FILES))
 
 FORCE:

@@ -1,14 +1,22 @@
 # ============================================================================
-# modes.tcl : timing of the finished tile in one test mode
+# modes.tcl : timing of a finished level in one test mode
 # ============================================================================
 
 source flow/settings/asap7.tcl
-source flow/settings/ibis_tile.tcl
+if {$::env(MODE_LEVEL) eq "top"} {
+  source flow/top/settings.tcl
+} else {
+  source flow/settings/ibis_tile.tcl
+}
 
 set mode $::env(SIGNOFF_MODE)
 
 read_db $build_dir/finish/$design.odb
 read_signoff_corners
+if {$::env(MODE_LEVEL) eq "top"} {
+  read_liberty -corner SS $tile_lib_ss
+  read_liberty -corner FF $tile_lib_ff
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

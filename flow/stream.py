@@ -1,5 +1,5 @@
 # ============================================================================
-# stream.py : GDS of a routed DEF with the kit's cell layouts
+# stream.py : GDS of a routed DEF with cell and block layouts
 # ============================================================================
 
 import os
@@ -17,7 +17,9 @@ cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") fo
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [tech_lef] + cell_lefs
+block_lefs = [path for path in macro_lef.split(",") if path]
+block_gds = [path for path in macro_gds.split(",") if path]
+options.lefdef_config.lef_files = [tech_lef] + cell_lefs + block_lefs
 
 layout = pya.Layout()
 layout.dbu = technology.dbu
@@ -36,6 +38,14 @@ for index in top.each_child_cell():
 
 for file in cell_gds:
     layout.read(file)
+
+# Hardened blocks come from their own GDS, which also holds the kit cells
+# inside them. Those are read over the equal cells already there.
+if block_gds:
+    overwrite = pya.LoadLayoutOptions()
+    overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for file in block_gds:
+        layout.read(file, overwrite)
 
 empty = sorted(name for name in masters if layout.cell(name).is_empty())
 if empty:

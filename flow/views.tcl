@@ -1,9 +1,15 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the routed tile, one corner
+# views.tcl : abstract and timing view of a finished level, one corner
 # ============================================================================
 
 source flow/settings/asap7.tcl
-source flow/settings/ibis_tile.tcl
+set level $::env(VIEW_LEVEL)
+if {$level eq "top"} {
+  source flow/top/settings.tcl
+  set ::SIGNOFF_MODE func
+} else {
+  source flow/settings/ibis_tile.tcl
+}
 
 set corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
@@ -11,8 +17,9 @@ file mkdir $view_dir
 
 read_db $build_dir/finish/$design.odb
 read_corner_libraries $corner
+if {$level eq "top"} { read_liberty $tile_views/ibis_tile_$corner.lib }
 
-# The top drives the tile's inputs itself, so the view's arcs must not hold
+# The next level drives the inputs itself, so the view's arcs must not hold
 # a driver of their own.
 set source [open $sdc_file]
 set lines [split [read $source] \n]

@@ -89,6 +89,9 @@ set setup_margin    0
 # Port registers must stay within 30 ps of the mean arrival, and routing
 # adds a little skew.
 set clock_max_skew   25
+# Output-port registers may be clocked this much early, inside the 30 ps
+# that sign-off allows port registers around the mean.
+set clock_useful_skew 15
 # Double-spaced clock nets cost the crowded south band its last horizontal
 # tracks next to ring_clk, so only the root net gets the rule.
 set clock_ndr        root_only
@@ -105,9 +108,9 @@ set hold_margin      10
 # leaves no global overflow there.
 set route_adjustments {M2 0.1 M3 0.1 M4 0 M5 0.1 M6 0}
 set route_iterations  100
-# Global overflow that still lets detailed routing start. One gcell edge in
-# the south band stays at a track over, with free tracks beside it.
-set route_max_overflow 1
+# Global overflow that still lets detailed routing start. A few gcell edges in
+# the south band stay a track over, with free tracks beside them.
+set route_max_overflow 4
 set route_setup_margin 5
 
 # Signals stay on M6 and below, which leaves M7 to the top's grid.
@@ -115,6 +118,8 @@ set route_bottom    M2
 set route_top       M6
 set rc_rules        $platform_dir/rcx_patterns.rules
 set routed_rounds   4
+# Extracted port wires still cost a few ps after the last global repair.
+set routed_setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Finish

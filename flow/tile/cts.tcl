@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Clock tree
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -apply_ndr $clock_ndr
+clock_tree_synthesis -max_skew $clock_max_skew -useful_skew $clock_useful_skew -max_sink_slew $clock_sink_slew -apply_ndr $clock_ndr
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again.
@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

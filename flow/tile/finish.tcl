@@ -67,5 +67,7 @@ write_summary $report.summary [list \
   hold_wns_ps     [format %.1f [worst_slack -min -scene FF]] \
   hold_tns_ps     [format %.1f [total_negative_slack -min -scene FF]] \
   ss_hold_wns_ps  [format %.1f [worst_slack -min -scene SS]] \
+  clock_mean_ss_ps [format %.1f [mean_clock_arrival ring_clk SS]] \
+  clock_mean_ff_ps [format %.1f [mean_clock_arrival ring_clk FF]] \
   drc             $drc_count \
   {*}[cell_figures]]

@@ -89,6 +89,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $order
 }
 
+# Each chain ends on the free flop nearest its scan_out pin. The link to the
+# port is timed in the functional modes as well, and a chain that ended at
+# the far end of its column missed the output budget.
+set ends [lmap order $chains { lindex $order end }]
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set best ""
+  set best_distance 0
+  foreach entry $flops {
+    lassign $entry x y inst
+    if {$inst in $tails || $inst in $ends} continue
+    set head 0
+    foreach pattern $synchronizer_heads { if {[string match $pattern [$inst getName]]} { set head 1 } }
+    if {$head} continue
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend tails $best
+}
+set chains [lmap order $chains tail $tails {
+  set order [lmap inst $order { if {$inst in $tails} continue; set inst }]
+  linsert $order end $tail
+}]
+
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set link 0
 set chain 0
@@ -145,7 +173,10 @@ global_connect
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair may not take out buffers, since it would also take the port
+# buffers that sign-off asks for.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

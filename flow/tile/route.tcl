@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -76,7 +76,8 @@ detailed_route {*}$route_args -output_drc $report.drc.rpt
 # Long port wires and hold buffers on input paths only show their cost once
 # extracted.
 set_extraction_rules_file $rc_rules
-repair_routed_timing -rounds $routed_rounds -hold_margin 0 -route_args $route_args
+repair_routed_timing -rounds $routed_rounds -setup_margin $routed_setup_margin -hold_margin 0 -all_gains \
+  -repair_args {-skip_buffer_removal} -route_args $route_args
 
 file delete $report.drc.rpt
 detailed_route -check_only -output_drc $report.drc.rpt
