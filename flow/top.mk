@@ -6,9 +6,13 @@
 # top-scan       scan flops in place of the top's plain flops
 # top-pdn        rails, M7 to M9 straps, tile connections, bump feed points
 # top-place      placed, stitched and repaired top, with its picture
-# top-ir         static drop from the bumps with the tiles at virus power
+# top-cts        clock trees, setup and hold repair at SS and FF
+# top-route      global and detailed routes on M2 to M7, with its picture
+# top-finish     filled top, per-mode reports, netlist and SPEF
+# top-gds        GDS of the finished top with the tile's GDS merged
+# top-views      abstract LEF and one Liberty view a corner of the top
 
-.PHONY: top-floorplan top-scan top-pdn top-place top-ir
+.PHONY: top-floorplan top-scan top-pdn top-place top-cts top-route top-finish top-gds top-views top-sources
 
 TOP_BUILD    ?= $(BUILD)/ibis_top
 TOP_SETTINGS := flow/settings/asap7.tcl flow/top/settings.tcl
@@ -18,7 +22,17 @@ top-floorplan: $(TOP_BUILD)/floorplan/ibis_top.def
 top-scan:      $(TOP_BUILD)/scan/ibis_top.def
 top-pdn:       $(TOP_BUILD)/pdn/ibis_top.def $(TOP_BUILD)/pdn/power_sources.toml
 top-place:     $(TOP_BUILD)/place/ibis_top.def $(TOP_BUILD)/place/ibis_top.png
-top-ir:        $(TOP_BUILD)/ir/VDD.voltage.csv
+top-cts:       $(TOP_BUILD)/cts/ibis_top.def
+top-route:     $(TOP_BUILD)/route/ibis_top.def $(TOP_BUILD)/route/ibis_top.png
+top-finish:    $(TOP_BUILD)/finish/ibis_top.def $(MODES:%=$(TOP_BUILD)/finish/ibis_top.%.rpt)
+top-gds:       $(TOP_BUILD)/gds/ibis_top.gds
+top-views:     $(TOP_BUILD)/views/ibis_top.lef $(CORNERS:%=$(TOP_BUILD)/views/ibis_top_%.lib)
+
+# Sign-off's feed points are committed. The copy must equal the grid's.
+top-sources: $(TOP_BUILD)/pdn/power_sources.toml
+	cmp $< signoff/ibis_top.power.toml
+
+TOP_TILE_LIBS := $(CORNERS:%=$(BUILD)/ibis_tile/views/ibis_tile_%.lib)
 
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_BUILD)/synth/ibis_top.v $(TOP_VIEWS) FORCE
 	@$(call stamp,$< $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/floorplan.tcl)
@@ -32,6 +46,15 @@ $(TOP_BUILD)/pdn/inputs.sha: $(TOP_BUILD)/scan/ibis_top.def FORCE
 $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/pdn/ibis_top.def FORCE
 	@$(call stamp,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl)
 
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/ibis_top.def $(TOP_TILE_LIBS) FORCE
+	@$(call stamp,$< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/cts.tcl)
+
+$(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/ibis_top.def FORCE
+	@$(call stamp,$< $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/route.tcl)
+
+$(TOP_BUILD)/finish/inputs.sha: $(TOP_BUILD)/route/ibis_top.def FORCE
+	@$(call stamp,$< $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/finish.tcl)
+
 # Each layout stage reads the database of the one before it.
 $(TOP_BUILD)/%/ibis_top.def: $(TOP_BUILD)/%/inputs.sha
 	$(call layout,flow/top/$*.tcl,$(@D)/$*.log)
@@ -39,8 +62,25 @@ $(TOP_BUILD)/%/ibis_top.def: $(TOP_BUILD)/%/inputs.sha
 $(TOP_BUILD)/pdn/power_sources.toml: $(TOP_BUILD)/pdn/ibis_top.def flow/top/power_sources.tcl
 	$(call layout,flow/top/power_sources.tcl,$(@D)/power_sources.log)
 
-$(TOP_BUILD)/place/ibis_top.png: $(TOP_BUILD)/place/ibis_top.def flow/top/picture.tcl
-	$(call picture,flow/top/picture.tcl,$(@D)/picture.log)
+$(TOP_BUILD)/%/ibis_top.png: $(TOP_BUILD)/%/ibis_top.def flow/top/picture.tcl
+	$(call picture,flow/top/picture.tcl,$(@D)/picture.log,PICTURE_STAGE=$*)
 
-$(TOP_BUILD)/ir/VDD.voltage.csv: $(TOP_BUILD)/place/ibis_top.def $(TOP_BUILD)/pdn/power_sources.toml flow/top/ir.tcl
-	$(call layout,flow/top/ir.tcl,$(@D)/ir.log)
+# Timing of the finished top in each test mode, one session a mode
+$(TOP_BUILD)/finish/ibis_top.%.rpt: $(TOP_BUILD)/finish/ibis_top.def flow/modes.tcl
+	$(call layout,flow/modes.tcl,$(@D)/modes_$*.log,MODE_LEVEL=top SIGNOFF_MODE=$*)
+
+$(TOP_BUILD)/gds/inputs.sha: $(TOP_BUILD)/finish/ibis_top.def $(BUILD)/ibis_tile/gds/ibis_tile.gds FORCE
+	@$(call stamp,$< $(BUILD)/ibis_tile/gds/ibis_tile.gds $(TOP_VIEWS) flow/stream.py)
+
+$(TOP_BUILD)/gds/ibis_top.gds: $(TOP_BUILD)/gds/inputs.sha
+	$(call stream,flow/stream.py,$(TOP_BUILD)/finish/ibis_top.def,$@,$(@D)/stream.log,$(abspath $(BUILD)/ibis_tile/views/ibis_tile.lef),$(abspath $(BUILD)/ibis_tile/gds/ibis_tile.gds))
+
+$(TOP_BUILD)/views/inputs.sha: $(TOP_BUILD)/finish/ibis_top.def FORCE
+	@$(call stamp,$< $(TOP_BUILD)/finish/ibis_top.spef $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SETTINGS) flow/views.tcl)
+
+# One session a corner, so that no view takes another corner's delays
+$(TOP_BUILD)/views/ibis_top_%.lib: $(TOP_BUILD)/views/inputs.sha
+	$(call layout,flow/views.tcl,$(@D)/views_$*.log,VIEW_LEVEL=top VIEW_CORNER=$*)
+
+$(TOP_BUILD)/views/ibis_top.lef: $(TOP_BUILD)/views/ibis_top_SS.lib
+

@@ -1,5 +1,5 @@
 # ibis_top: eight stops, the ordering point, the closing links and the register port
-include = "signoff/ibis_top.limits.toml"
+include = ["signoff/ibis_top.limits.toml", "signoff/ibis_top.power.toml"]
 design = "design.json"
 
 [[mode]]
@@ -17,6 +17,7 @@ sdc = ["constraints/ibis_top.sdc"]
 [[macro]]
 name = "ibis_tile"
 lef = "build/ibis_tile/views/ibis_tile.lef"
+gds = "build/ibis_tile/gds/ibis_tile.gds"
 lib = { slow = "build/ibis_tile/views/ibis_tile_SS.lib", typical = "build/ibis_tile/views/ibis_tile_TT.lib", fast = "build/ibis_tile/views/ibis_tile_FF.lib" }
 
 [[timing.port]]
@@ -43,4 +44,5 @@ reason = "scan flops and chains are put in after synthesis"
 
 [files]
 synth = "build/ibis_top/synth/ibis_top.v"
-def = "build/ibis_top/place/ibis_top.def"
+def = "build/ibis_top/finish/ibis_top.def"
+gds = "build/ibis_top/gds/ibis_top.gds"

@@ -344,7 +344,9 @@ global_connect
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair may not take out the port buffers, which sign-off asks for.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -19,6 +19,9 @@ set netlist     [setting_from_env TOP_NETLIST $build_dir/synth/$design.v]
 set sdc_file    [setting_from_env TOP_SDC     constraints/$design.sdc]
 set tile_lef    [setting_from_env TILE_LEF    $tile_views/ibis_tile.lef]
 set tile_lib_ss [setting_from_env TILE_LIB_SS $tile_views/ibis_tile_SS.lib]
+set tile_lib_ff [setting_from_env TILE_LIB_FF $tile_views/ibis_tile_FF.lib]
+set tile_lib_tt [setting_from_env TILE_LIB_TT $tile_views/ibis_tile_TT.lib]
+set tile_gds    [setting_from_env TILE_GDS    [file dirname $tile_views]/gds/ibis_tile.gds]
 set threads     [setting_from_env THREADS     8]
 
 # ----------------------------------------------------------------------------
@@ -143,3 +146,39 @@ set spine_pipelines {
 set tile_copies {
   {^u_ring_rst_pipe\.g_stop\[(\d+)\]\.chain\[2\]} ring_rst_n
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tiles' clock pins are reached ahead of the top's flops by the tiles'
+# own insertion delay, which the tree reads from their timing views.
+set clock_max_skew   30
+set clock_ndr        root_only
+set clock_sink_slew  45
+set cts_setup_margin 10
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The spine's hop bundles run on M4 and M6, which keep their full capacity.
+set route_adjustments {M2 0.15 M3 0.1 M4 0 M5 0.1 M6 0 M7 0.1}
+set route_iterations  100
+# Gcell edges one track over the derated capacity, with free tracks beside
+# them, which detailed routing clears. Router violations are checked after.
+set route_max_overflow 25
+set route_setup_margin 5
+set route_bottom      M2
+set route_top         M7
+set rc_rules          $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set routed_rounds     4
+set routed_setup_margin 5
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set route_fillers {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+                   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
