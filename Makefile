@@ -19,6 +19,8 @@ include tools/tools.mk
 # Flow stages
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/ir.mk
+-include flow/flat.mk
 
 # Protocol models, outside CI
 -include model/model.mk

@@ -3,8 +3,8 @@
 # check_slack.py : flow slack against the pending list
 # ============================================================================
 
-"""Fails on negative setup slack of the last flow stage of a level unless
-signoff/pending lists it under LEVEL_STAGE_setup."""
+"""Fails on negative setup or hold slack of the last flow stage of a level
+unless signoff/pending lists it under LEVEL_STAGE_setup or LEVEL_STAGE_hold."""
 
 import argparse
 import pathlib
@@ -54,17 +54,27 @@ def main():
     if "wns_ps" not in figures:
         print(f"{summary}: no wns_ps line")
         return 1
-    key = f"{args.level}_{summary.parent.name}_setup"
-    wns = figures["wns_ps"]
-    print(f"{key}: WNS {wns:+.1f} ps, TNS {figures.get('tns_ps', 0.0):+.1f} ps ({summary})")
-    if wns >= 0:
-        return 0
-    if key in pending_keys(pathlib.Path(args.pending)):
-        print(f"{key}: negative slack is listed in {args.pending}")
-        return 0
-    print(f"{key}: negative slack that {args.pending} does not list")
-    return 1
-
+    pending = pending_keys(pathlib.Path(args.pending))
+    failed = 0
+    for kind, name in (("setup", "wns_ps"), ("hold", "hold_wns_ps")):
+        if name not in figures:
+            if kind == "hold" and summary.parent.name == "place":
+                continue
+            print(f"{summary}: no {name} line")
+            failed += 1
+            continue
+        key = f"{args.level}_{summary.parent.name}_{kind}"
+        slack = figures[name]
+        total = figures.get(name.replace("wns", "tns"), 0.0)
+        print(f"{key}: WNS {slack:+.1f} ps, TNS {total:+.1f} ps ({summary})")
+        if slack >= 0:
+            continue
+        if key in pending:
+            print(f"{key}: negative slack is listed in {args.pending}")
+            continue
+        print(f"{key}: negative slack that {args.pending} does not list")
+        failed += 1
+    return 1 if failed else 0
 
 if __name__ == "__main__":
     sys.exit(main())

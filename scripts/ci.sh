@@ -37,20 +37,33 @@ verdict() {
 
 # Function checks on the sources
 step lock               signoff lock
-step tile-function      verdict "$log_dir/tile-function" signoff/ibis_tile.toml --only lock,design,bench,mutants -j 8
-step top-function       verdict "$log_dir/top-function"  signoff/ibis_top.toml  --only lock,design,bench,mutants -j 8
+step tile-function      verdict "$log_dir/tile-function" signoff/ibis_tile.toml --only lock,design,bench,coverage,mutants -j 8
+step top-function       verdict "$log_dir/top-function"  signoff/ibis_top.toml  --only lock,design,bench,coverage,mutants -j 8
+step four-state         make tile-four-state top-four-state
+step four-state-fault   make four-state-selftest
 
-# Flow at full size, as far as it goes
+# Tile through routing, GDS and views
 step tile-flow          make tile-finish tile-gds tile-views
 step tile-floorplan     python3 scripts/check_floorplan.py ibis_tile
 step tile-early         verdict "$log_dir/tile-early" signoff/ibis_tile.toml --early "${BUILD:-build}/ibis_tile/place/ibis_tile.def"
 step tile-slack         python3 scripts/check_slack.py ibis_tile
-step tile-eqcheck       make tile-eqcheck
-step top-flow           make top-place
+step tile-equivalence       make tile-equivalence
+step tile-scan-shift    make tile-scan-shift
+step scan-shift-fault   make scan-shift-selftest
+step tile-ir            make tile-ir
+
+# Top through routing and GDS, with the tile's views
+step top-flow           make top-finish top-gds top-views
+step top-sources        make top-sources
 step top-floorplan      python3 scripts/check_floorplan.py ibis_top
 step top-early          verdict "$log_dir/top-early" signoff/ibis_top.toml --early "${BUILD:-build}/ibis_top/place/ibis_top.def"
 step top-slack          python3 scripts/check_slack.py ibis_top
-step top-eqcheck        make top-eqcheck
+step top-equivalence        make top-equivalence
+step top-scan-shift     make top-scan-shift TOP_STAGE=finish
+step cell-share         make cell-share TOP_STAGE=finish
+step flat-timing        make flat-timing TOP_STAGE=finish
+step ir-levels          make top-ir-levels TOP_STAGE=finish
+step ir-levels-fault    make ir-levels-selftest TOP_STAGE=finish
 
 echo
 if [ "$failed" -gt 0 ]; then

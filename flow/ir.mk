@@ -1,0 +1,89 @@
+# ============================================================================
+# ir.mk : static drop of the tile and of both levels together
+# ============================================================================
+
+# tile-ir               finished tile at virus power, fed at the top's M7 straps
+# top-ir-levels         top drop with the tiles' power, added to the tile's own
+#                       at every copy, with a map of each copy
+# ir-levels-selftest    the levels check on scaled and broken copies of its inputs
+
+.PHONY: tile-ir top-ir-levels ir-levels-selftest
+
+IR_TILE     := $(BUILD)/ibis_tile
+IR_TOP      := $(BUILD)/ibis_top
+TOP_STAGE   ?= place
+# Toggle rate of the data nets a ring cycle. At 0.2 the tile draws what
+# sign-off's power check measures on the workload run (41.4 mW against
+# 41.6 mW), where every net toggling each cycle gives 119 mW.
+IR_ACTIVITY ?= 0.2
+IR_LEVELS   := scripts/ir_levels.py
+
+# Both analyses read the databases as they stand, so that no layout stage
+# runs again for them.
+tile-ir:       $(IR_TILE)/ir/ibis_tile.ir
+top-ir-levels: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
+	$(PINNED) python3 $(IR_LEVELS) check $(IR_TILE)/ir $(IR_TOP)/ir $(IR_TOP)/ir
+
+$(IR_TILE)/ir/ibis_tile.ir: $(IR_TILE)/finish/ibis_tile.odb $(IR_TILE)/finish/ibis_tile.spef \
+                            flow/tile/ir.tcl flow/settings/asap7.tcl flow/settings/ibis_tile.tcl flow/top/settings.tcl
+	$(call layout,flow/tile/ir.tcl,$(@D)/ir.log,BUILD_DIR=$(IR_TILE) IR_ACTIVITY=$(IR_ACTIVITY))
+
+$(IR_TOP)/ir/tiles.csv: $(IR_TOP)/$(TOP_STAGE)/ibis_top.odb $(IR_TOP)/pdn/VDD.vsrc $(IR_TOP)/pdn/VSS.vsrc \
+                        $(IR_TILE)/ir/ibis_tile.ir flow/top/ir.tcl flow/top/settings.tcl
+	$(call layout,flow/top/ir.tcl,$(@D)/ir.log,TOP_STAGE=$(TOP_STAGE))
+
+# Node voltages of both decks, one process a net
+$(IR_TOP)/ir/VDD.crossings.csv: $(IR_TOP)/ir/tiles.csv $(IR_LEVELS)
+	$(PINNED) python3 $(IR_LEVELS) solve $(@D) > $(@D)/solve.log 2>&1 || { cat $(@D)/solve.log; exit 1; }
+	@cat $(@D)/solve.log
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+IR_TEST := $(IR_TOP)/ir/selftest
+
+# $(call ir_copy,DIR,FACTOR,CLOCK_FACTOR): the levels' inputs with every
+# drop times FACTOR, and the clock cells' times CLOCK_FACTOR besides
+define ir_copy
+@rm -rf $(1) && mkdir -p $(1)/tile $(1)/top
+@cp $(IR_TILE)/ir/ibis_tile.ir $(1)/tile/ && cp $(IR_TOP)/ir/ibis_top.ir $(1)/top/
+@volts=$$(awk '$$1 == "supply_volts" { print $$2 }' $(IR_TILE)/ir/ibis_tile.ir) && \
+  awk -F, -v OFS=, -v s=$(2) -v v=$$volts 'NR > 1 { $$6 = sprintf("%.7f", v - s * (v - $$6)) } 1' \
+    $(IR_TILE)/ir/VDD.voltage.csv > $(1)/tile/VDD.voltage.csv
+@awk -F, -v OFS=, -v s=$(2) 'NR > 1 { $$6 = sprintf("%.7f", s * $$6) } 1' \
+  $(IR_TILE)/ir/VSS.voltage.csv > $(1)/tile/VSS.voltage.csv
+@awk -F, -v OFS=, -v s=$(2) -v c=$(3) 'NR > 1 { $$5 *= s * c; $$6 *= s * c } 1' \
+  $(IR_TILE)/ir/clock_cells.csv > $(1)/tile/clock_cells.csv
+@awk -F, -v OFS=, -v s=$(2) 'NR > 1 { $$8 *= s; $$9 *= s } 1' $(IR_TOP)/ir/tiles.csv > $(1)/top/tiles.csv
+@for net in VDD VSS; do \
+  awk -F, -v OFS=, -v s=$(2) 'NR > 1 { $$4 *= s } 1' $(IR_TOP)/ir/$$net.crossings.csv > $(1)/top/$$net.crossings.csv; \
+done
+endef
+
+# $(call ir_case,DIR,EXIT,MESSAGE): the check on DIR ends with EXIT and
+# prints MESSAGE
+ir_case = status=0; $(PINNED) python3 $(IR_LEVELS) check $(1)/tile $(1)/top $(1) > $(1)/check.log 2>&1 || status=$$?; \
+          if [ $$status -ne $(2) ] || ! grep -q '$(3)' $(1)/check.log; then \
+            cat $(1)/check.log; echo "selftest: $(1) gave exit $$status, not $(2) with '$(3)'"; exit 1; \
+          fi; echo "selftest: $(notdir $(1)) exits $$status: $$(grep -m1 '$(3)' $(1)/check.log)"
+
+ir-levels-selftest: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
+	$(call ir_copy,$(IR_TEST)/low,0.25,1)
+	@$(call ir_case,$(IR_TEST)/low,0,^PASS)
+	$(call ir_copy,$(IR_TEST)/clock,0.25,8)
+	@$(call ir_case,$(IR_TEST)/clock,1,over the clock limit)
+	$(call ir_copy,$(IR_TEST)/garbled,0.25,1)
+	sed -i '20s/,/;/' $(IR_TEST)/garbled/top/VSS.crossings.csv
+	@$(call ir_case,$(IR_TEST)/garbled,1,unparsed line)
+	$(call ir_copy,$(IR_TEST)/missing,0.25,1)
+	rm $(IR_TEST)/missing/tile/clock_cells.csv
+	@$(call ir_case,$(IR_TEST)/missing,1,clock_cells.csv: missing)
+	@rm -rf $(IR_TEST)/deck && mkdir -p $(IR_TEST)/deck
+	@cp $(IR_TOP)/ir/ibis_top.ir $(IR_TOP)/ir/tiles.csv $(IR_TEST)/deck/
+	@for net in VDD VSS; do head -100 $(IR_TOP)/ir/$$net.sp > $(IR_TEST)/deck/$$net.sp; done
+	sed -i '50s/R=/R /' $(IR_TEST)/deck/VDD.sp $(IR_TEST)/deck/VSS.sp
+	@status=0; $(PINNED) python3 $(IR_LEVELS) solve $(IR_TEST)/deck > $(IR_TEST)/deck/solve.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q 'unparsed line' $(IR_TEST)/deck/solve.log; then \
+	    cat $(IR_TEST)/deck/solve.log; echo "selftest: deck gave exit $$status, not 1"; exit 1; \
+	  fi; echo "selftest: deck exits $$status: $$(cat $(IR_TEST)/deck/solve.log)"

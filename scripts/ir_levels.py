@@ -1,0 +1,589 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ir_levels.py : tile and top drops added at every tile copy
+# ============================================================================
+
+"""Usage: ir_levels.py solve TOP_IR
+          ir_levels.py check TILE_IR TOP_IR OUT
+
+solve reads the top's decks (NET.sp) and solved voltages (NET.voltage.csv),
+finds the voltage of every node, and writes NET.crossings.csv: the drop at
+each node of the tiles' M6 pins under an M7 via. check adds, at every tile
+copy, the top's drop interpolated from those crossings to the tile's own drop
+at each clock cell and at each cell pin, writes levels.rpt, levels.csv,
+clock_levels.csv and one map a copy, and exits 1 over a limit. Any missing
+file or unparsed line also exits 1.
+"""
+
+import math
+import multiprocessing
+import os
+import pathlib
+import re
+import struct
+import sys
+import zlib
+
+# One solver process a net, each on one thread
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+NETS = ("VDD", "VSS")
+CLOCK_LIMIT_PCT = 1.6
+TOTAL_LIMIT_PCT = 2.4
+TILE_CLOCK_TARGET_PCT = 0.5
+TOP_PIN_TARGET_PCT = 1.1
+
+# Solver tolerances: relative residual, and the largest difference allowed
+# from the analysis tool's own voltage at any cell pin
+RESIDUAL = 1e-9
+MAX_ITERATIONS = 20000
+AGREEMENT_V = 10e-6
+
+
+class InputError(Exception):
+    pass
+
+
+def need(path):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise InputError(f"{path}: missing")
+    return path
+
+
+def number(text, path, line_number):
+    try:
+        value = float(text)
+    except ValueError:
+        raise InputError(f"{path}:{line_number}: not a number: {text!r}") from None
+    if not math.isfinite(value):
+        raise InputError(f"{path}:{line_number}: not finite: {text!r}")
+    return value
+
+
+def read_figures(path):
+    path = need(path)
+    figures = {}
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 2:
+            raise InputError(f"{path}:{line_number}: unparsed line: {line!r}")
+        figures[words[0]] = words[1]
+    return figures
+
+
+def figure(figures, name, path):
+    if name not in figures:
+        raise InputError(f"{path}: no {name} line")
+    return number(figures[name], path, 0)
+
+
+def read_csv(path, header):
+    """Rows of a CSV whose first line must be header, as lists of strings."""
+    path = need(path)
+    rows = []
+    with open(path) as source:
+        first = source.readline().rstrip("\n")
+        if first != header:
+            raise InputError(f"{path}:1: header is {first!r}, not {header!r}")
+        width = header.count(",") + 1
+        for line_number, line in enumerate(source, 2):
+            fields = line.rstrip("\n").split(",")
+            if len(fields) != width:
+                raise InputError(f"{path}:{line_number}: unparsed line: {line.rstrip()!r}")
+            rows.append((line_number, fields))
+    if not rows:
+        raise InputError(f"{path}: no rows")
+    return path, rows
+
+
+# ----------------------------------------------------------------------------
+# Top deck
+# ----------------------------------------------------------------------------
+
+CONTROL_CARDS = {".OPTION", ".OP", ".SAVE", ".END"}
+NODE = re.compile(r"(?:ITerm)?Node_(\w+?)_(-?\d+)_(-?\d+)$")
+VOLTAGE_HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
+
+
+def parse_deck(path):
+    """Conductances, injected currents and sources of one supply deck."""
+    index = {}
+    ends_a, ends_b, conductance = [], [], []
+    pin_of = {}
+    sinks, sources = [], []
+
+    def node(name, line_number):
+        if name not in index:
+            if not NODE.match(name):
+                raise InputError(f"{path}:{line_number}: unknown node {name!r}")
+            index[name] = len(index)
+        return index[name]
+
+    with open(need(path)) as source:
+        for line_number, line in enumerate(source, 1):
+            words = line.split()
+            if not words or words[0].startswith("*") or words[0].upper() in CONTROL_CARDS:
+                continue
+            kind = words[0][0]
+            if kind == "R" and len(words) == 4 and words[3].startswith("R="):
+                ohms = number(words[3][2:], path, line_number)
+                if ohms <= 0:
+                    raise InputError(f"{path}:{line_number}: resistance {ohms}")
+                # A cell pin hangs on one grid node; its current goes there.
+                if words[2].startswith("ITermNode") and not words[1].startswith("ITermNode"):
+                    pin_of[words[2]] = words[1]
+                    continue
+                ends_a.append(node(words[1], line_number))
+                ends_b.append(node(words[2], line_number))
+                conductance.append(1.0 / ohms)
+            elif kind == "I" and len(words) == 5 and words[3] == "DC":
+                sinks.append((words[1], words[2], number(words[4], path, line_number), line_number))
+            elif kind == "V" and len(words) == 5 and words[2] == "0" and words[3] == "DC":
+                sources.append((words[1], number(words[4], path, line_number), line_number))
+            else:
+                raise InputError(f"{path}:{line_number}: unparsed line: {line.rstrip()!r}")
+
+    if not conductance or not sources:
+        raise InputError(f"{path}: no network or no sources")
+    levels = {level for _, level, _ in sources}
+    if len(levels) != 1:
+        raise InputError(f"{path}: sources at several voltages {sorted(levels)}")
+
+    injected = np.zeros(len(index))
+    for plus, minus, amperes, line_number in sinks:
+        for name, sign in ((plus, -1.0), (minus, 1.0)):
+            if name == "0":
+                continue
+            name = pin_of.get(name, name)
+            injected[node(name, line_number)] += sign * amperes
+    fixed = np.zeros(len(index), bool)
+    for name, _, line_number in sources:
+        fixed[node(pin_of.get(name, name), line_number)] = True
+    return (index, np.array(ends_a), np.array(ends_b), np.array(conductance),
+            injected, fixed, levels.pop())
+
+
+def solve(deck_path):
+    """Voltage of every node, by conjugate gradients with a diagonal
+    preconditioner, as an offset from the sources' level."""
+    index, ends_a, ends_b, conductance, injected, fixed, level = parse_deck(deck_path)
+    size = len(index)
+    free = ~fixed
+    diagonal = np.bincount(ends_a, conductance, size) + np.bincount(ends_b, conductance, size)
+    if np.any(diagonal[free] <= 0):
+        raise InputError(f"{deck_path}: node without a resistor")
+
+    def apply(vector):
+        vector = np.where(free, vector, 0.0)
+        result = diagonal * vector
+        result -= np.bincount(ends_a, conductance * vector[ends_b], size)
+        result -= np.bincount(ends_b, conductance * vector[ends_a], size)
+        return np.where(free, result, 0.0)
+
+    rhs = np.where(free, injected, 0.0)
+    inverse = np.where(free, 1.0 / diagonal, 0.0)
+    offset = np.zeros(size)
+    residual = rhs.copy()
+    direction = inverse * residual
+    product = residual @ direction
+    scale = np.linalg.norm(rhs)
+    for iteration in range(MAX_ITERATIONS):
+        applied = apply(direction)
+        step = product / (direction @ applied)
+        offset += step * direction
+        residual -= step * applied
+        if np.linalg.norm(residual) <= RESIDUAL * scale:
+            break
+        preconditioned = inverse * residual
+        next_product = residual @ preconditioned
+        direction = preconditioned + (next_product / product) * direction
+        product = next_product
+    else:
+        raise InputError(f"{deck_path}: no solution after {MAX_ITERATIONS} iterations")
+    return index, ends_a, ends_b, offset, level, iteration + 1
+
+
+def solve_net(job):
+    top_ir, net_name, dbu, boxes = job
+    deck = top_ir / f"{net_name}.sp"
+    index, ends_a, ends_b, offset, level, iterations = solve(deck)
+
+    # Agreement with the analysis tool at every cell pin it reports
+    _, rows = read_csv(top_ir / f"{net_name}.voltage.csv", VOLTAGE_HEADER)
+    worst = 0.0
+    matched = 0
+    for line_number, fields in rows:
+        x = round(number(fields[3], deck, line_number) * dbu)
+        y = round(number(fields[4], deck, line_number) * dbu)
+        position = index.get(f"Node_{fields[2]}_{x}_{y}")
+        if position is None:
+            continue
+        matched += 1
+        worst = max(worst, abs(level + offset[position] - number(fields[5], deck, line_number)))
+    if matched < len(rows) // 2:
+        raise InputError(f"{deck}: only {matched} of {len(rows)} pins found in the deck")
+    if worst > AGREEMENT_V:
+        raise InputError(f"{deck}: solution differs from the tool's by {worst * 1e6:.1f} uV")
+
+    # M6 nodes under an M7 via, over each copy
+    names = list(index)
+    crossings = []
+    for a, b in zip(ends_a.tolist(), ends_b.tolist()):
+        layers = (names[a].split("_")[1], names[b].split("_")[1])
+        if sorted(layers) != ["M6", "M7"]:
+            continue
+        lower = a if layers[0] == "M6" else b
+        _, x, y = NODE.match(names[lower]).groups()
+        x, y = int(x) / dbu, int(y) / dbu
+        for instance, (x0, y0, x1, y1) in boxes.items():
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                crossings.append((instance, x, y, abs(offset[lower]) * 1000))
+    return net_name, crossings, iterations, matched, worst
+
+
+def read_tiles(top_ir):
+    path, rows = read_csv(top_ir / "tiles.csv",
+                          "instance,orient,x0_um,y0_um,x1_um,y1_um,power_mw,vdd_drop_mv,vss_drop_mv")
+    tiles = {}
+    for line_number, fields in rows:
+        if fields[1] != "R0":
+            raise InputError(f"{path}:{line_number}: orientation {fields[1]} is not handled")
+        values = [number(text, path, line_number) for text in fields[2:]]
+        tiles[fields[0]] = {"box": tuple(values[0:4]), "power_mw": values[4],
+                            "VDD": values[5], "VSS": values[6]}
+    return tiles
+
+
+def command_solve(top_ir):
+    figures_path = top_ir / "ibis_top.ir"
+    dbu = figure(read_figures(figures_path), "dbu", figures_path)
+    tiles = read_tiles(top_ir)
+    boxes = {name: tile["box"] for name, tile in tiles.items()}
+    jobs = [(top_ir, net_name, dbu, boxes) for net_name in NETS]
+    with multiprocessing.Pool(len(jobs)) as pool:
+        results = pool.map(solve_net, jobs)
+    for net_name, crossings, iterations, matched, worst in results:
+        found = {instance for instance, *_ in crossings}
+        if found != set(tiles):
+            raise InputError(f"{net_name}: no M6/M7 crossing over {sorted(set(tiles) - found)}")
+        with open(top_ir / f"{net_name}.crossings.csv", "w") as target:
+            target.write("instance,x_um,y_um,drop_mv\n")
+            for instance, x, y, drop in crossings:
+                target.write(f"{instance},{x:.3f},{y:.3f},{drop:.5f}\n")
+        print(f"{net_name}: {iterations} iterations, {matched} cell pins within "
+              f"{worst * 1e6:.2f} uV of the tool, {len(crossings)} crossing nodes")
+
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+class Crossings:
+    """Top drop over one copy, bilinear between the M6/M7 crossings and held
+    constant beyond the outermost ones."""
+
+    def __init__(self, points):
+        points = np.array(points)
+        self.xs = self.cluster(points[:, 0], 1.0)
+        self.ys = self.cluster(points[:, 1], 0.2)
+        column = np.abs(points[:, 0, None] - self.xs[None, :]).argmin(axis=1)
+        row = np.abs(points[:, 1, None] - self.ys[None, :]).argmin(axis=1)
+        total = np.zeros((len(self.ys), len(self.xs)))
+        count = np.zeros_like(total)
+        np.add.at(total, (row, column), points[:, 2])
+        np.add.at(count, (row, column), 1)
+        grid = np.divide(total, count, out=np.full_like(total, np.nan), where=count > 0)
+        # Crossings without a via take the value of the nearest one with.
+        known = np.argwhere(count > 0)
+        for r, c in np.argwhere(count == 0):
+            distance = (self.ys[known[:, 0]] - self.ys[r]) ** 2 + (self.xs[known[:, 1]] - self.xs[c]) ** 2
+            nearest = known[distance.argmin()]
+            grid[r, c] = grid[nearest[0], nearest[1]]
+        self.grid = grid
+        self.worst = float(points[:, 2].max())
+
+    @staticmethod
+    def cluster(values, gap):
+        values = np.sort(values)
+        groups = np.split(values, np.nonzero(np.diff(values) > gap)[0] + 1)
+        return np.array([group.mean() for group in groups])
+
+    @staticmethod
+    def weights(axis, values):
+        if len(axis) == 1:
+            zero = np.zeros(len(values), int)
+            return zero, zero, np.zeros(len(values))
+        upper = np.clip(np.searchsorted(axis, values), 1, len(axis) - 1)
+        lower = upper - 1
+        share = np.clip((values - axis[lower]) / (axis[upper] - axis[lower]), 0.0, 1.0)
+        return lower, upper, share
+
+    def at(self, x, y):
+        left, right, across = self.weights(self.xs, np.asarray(x, float))
+        low, high, up = self.weights(self.ys, np.asarray(y, float))
+        grid = self.grid
+        return ((1 - up) * ((1 - across) * grid[low, left] + across * grid[low, right])
+                + up * ((1 - across) * grid[high, left] + across * grid[high, right]))
+
+
+def read_tile_pins(tile_ir, net_name, level):
+    path, rows = read_csv(tile_ir / f"{net_name}.voltage.csv", VOLTAGE_HEADER)
+    values = np.array([[number(fields[index], path, line_number) for index in (3, 4, 5)]
+                       for line_number, fields in rows])
+    values[:, 2] = np.abs(values[:, 2] - level) * 1000
+    return values
+
+
+def read_clock_cells(tile_ir):
+    path, rows = read_csv(tile_ir / "clock_cells.csv", "instance,cell,x_um,y_um,vdd_drop_mv,vss_drop_mv")
+    names = [fields[0] for _, fields in rows]
+    values = np.array([[number(fields[index], path, line_number) for index in (2, 3, 4, 5)]
+                       for line_number, fields in rows])
+    return names, values
+
+
+def read_crossings(top_ir, net_name, tiles):
+    path, rows = read_csv(top_ir / f"{net_name}.crossings.csv", "instance,x_um,y_um,drop_mv")
+    points = {name: [] for name in tiles}
+    for line_number, fields in rows:
+        if fields[0] not in points:
+            raise InputError(f"{path}:{line_number}: unknown instance {fields[0]!r}")
+        points[fields[0]].append([number(text, path, line_number) for text in fields[1:]])
+    for name, found in points.items():
+        if not found:
+            raise InputError(f"{path}: no crossing over {name}")
+    return {name: Crossings(found) for name, found in points.items()}
+
+
+# ----------------------------------------------------------------------------
+# Maps
+# ----------------------------------------------------------------------------
+
+GLYPHS = {
+    "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
+    "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11110 00001 00001 01110 00001 00001 11110",
+    "4": "00010 00110 01010 10010 11111 00010 00010", "5": "11111 10000 11110 00001 00001 10001 01110",
+    "6": "00110 01000 10000 11110 10001 10001 01110", "7": "11111 00001 00010 00100 01000 01000 01000",
+    "8": "01110 10001 10001 01110 10001 10001 01110", "9": "01110 10001 10001 01111 00001 00010 01100",
+    ".": "00000 00000 00000 00000 00000 01100 01100", "_": "00000 00000 00000 00000 00000 00000 11111",
+    " ": "00000 00000 00000 00000 00000 00000 00000", "%": "11001 11010 00010 00100 01000 01011 10011",
+    "V": "10001 10001 10001 10001 01010 01010 00100", "D": "11110 10001 10001 10001 10001 10001 11110",
+    "S": "01111 10000 10000 01110 00001 00001 11110", "m": "00000 00000 11010 10101 10101 10001 10001",
+    "u": "00000 00000 10001 10001 10001 10011 01101", "t": "01000 01000 11100 01000 01000 01001 00110",
+    "i": "00100 00000 01100 00100 00100 00100 01110", "l": "01100 00100 00100 00100 00100 00100 01110",
+    "e": "00000 00000 01110 10001 11111 10000 01110", "a": "00000 00000 01110 00001 01111 10001 01111",
+    "x": "00000 00000 10001 01010 00100 01010 10001",
+}
+
+
+def draw_text(image, text, left, top, scale=2, colour=(0, 0, 0)):
+    for count, char in enumerate(text):
+        rows = GLYPHS[char].split()
+        for r, bits in enumerate(rows):
+            for c, bit in enumerate(bits):
+                if bit == "1":
+                    y = top + r * scale
+                    x = left + (count * 6 + c) * scale
+                    image[y:y + scale, x:x + scale] = colour
+
+
+def colours(share):
+    """Blue through green and yellow to red from 0 to 1, magenta above."""
+    stops = np.array([[0, 0, 160], [0, 160, 255], [0, 200, 0], [255, 230, 0], [220, 0, 0]], float)
+    position = np.clip(share, 0, 1) * (len(stops) - 1)
+    lower = np.minimum(position.astype(int), len(stops) - 2)
+    part = (position - lower)[..., None]
+    rgb = stops[lower] * (1 - part) + stops[lower + 1] * part
+    rgb[share > 1] = [255, 0, 255]
+    return rgb.astype(np.uint8)
+
+
+def write_png(path, image):
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+    with open(path, "wb") as target:
+        target.write(b"\x89PNG\r\n\x1a\n")
+        target.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        target.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        target.write(chunk(b"IEND", b""))
+
+
+def raster(points, width, height, pixels_per_um):
+    """Worst value of the points in each pixel, gaps filled from neighbours."""
+    grid = np.full((height, width), -1.0)
+    column = np.clip((points[:, 0] * pixels_per_um).astype(int), 0, width - 1)
+    row = np.clip(height - 1 - (points[:, 1] * pixels_per_um).astype(int), 0, height - 1)
+    np.maximum.at(grid, (row, column), points[:, 2])
+    for _ in range(max(width, height)):
+        empty = grid < 0
+        if not empty.any():
+            break
+        padded = np.pad(grid, 1, constant_values=-1.0)
+        neighbours = np.max([padded[1:-1, :-2], padded[1:-1, 2:], padded[:-2, 1:-1], padded[2:, 1:-1]], axis=0)
+        grid[empty] = neighbours[empty]
+    return grid
+
+
+def draw_map(path, instance, tile, panels, clock_xy, limit_mv, pixels_per_um=4):
+    x0, y0, x1, y1 = tile["box"]
+    width = int(math.ceil((x1 - x0) * pixels_per_um))
+    height = int(math.ceil((y1 - y0) * pixels_per_um))
+    margin, title, bar = 10, 24, 40
+    image = np.full((margin + len(panels) * (title + height + margin) + bar, width + 2 * margin, 3),
+                    255, np.uint8)
+    top = margin
+    for net_name, tile_pins, crossings in panels:
+        local = raster(tile_pins, width, height, pixels_per_um)
+        columns = (np.arange(width) + 0.5) / pixels_per_um
+        rows = (height - np.arange(height) - 0.5) / pixels_per_um
+        grid_x, grid_y = np.meshgrid(columns + x0, rows + y0)
+        total = local + crossings.at(grid_x.ravel(), grid_y.ravel()).reshape(height, width)
+        draw_text(image, f"{instance} {net_name} max {total.max():.2f} mV", margin, top + 4)
+        top += title
+        panel = colours(total / limit_mv)
+        for x, y in clock_xy:
+            c = int(x * pixels_per_um)
+            r = height - 1 - int(y * pixels_per_um)
+            panel[max(r - 1, 0):r + 1, max(c - 1, 0):c + 1] = 0
+        image[top:top + height, margin:margin + width] = panel
+        top += height + margin
+    scale = colours(np.linspace(0, 1, width))[None, :, :]
+    image[top:top + 10, margin:margin + width] = scale
+    draw_text(image, "0", margin, top + 14)
+    middle = f"{limit_mv / 2:.1f}"
+    draw_text(image, middle, margin + width // 2 - 6 * len(middle), top + 14)
+    end = f"{limit_mv:.1f} mV"
+    draw_text(image, end, margin + width - 12 * len(end), top + 14)
+    write_png(path, image)
+
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+def command_check(tile_ir, top_ir, out_dir):
+    tile_figures_path = tile_ir / "ibis_tile.ir"
+    volts = figure(read_figures(tile_figures_path), "supply_volts", tile_figures_path)
+    tiles = read_tiles(top_ir)
+    clock_names, clock_values = read_clock_cells(tile_ir)
+    pins = {"VDD": read_tile_pins(tile_ir, "VDD", volts), "VSS": read_tile_pins(tile_ir, "VSS", 0.0)}
+    crossings = {net_name: read_crossings(top_ir, net_name, tiles) for net_name in NETS}
+
+    def pct(millivolts):
+        return 100.0 * millivolts / 1000 / volts
+
+    clock_limit = CLOCK_LIMIT_PCT * volts * 10
+    total_limit = TOTAL_LIMIT_PCT * volts * 10
+    out_dir.mkdir(parents=True, exist_ok=True)
+    results = []
+    failures = []
+    clock_rows = []
+
+    for instance, tile in sorted(tiles.items()):
+        x0, y0 = tile["box"][:2]
+        result = {"instance": instance}
+        for column, net_name in enumerate(NETS):
+            top = crossings[net_name][instance]
+            top_at_clock = top.at(clock_values[:, 0] + x0, clock_values[:, 1] + y0)
+            clock_sum = top_at_clock + clock_values[:, 2 + column]
+            worst = int(clock_sum.argmax())
+            pin_sum = top.at(pins[net_name][:, 0] + x0, pins[net_name][:, 1] + y0) + pins[net_name][:, 2]
+            result[net_name] = {
+                "top_crossing": top.worst,
+                "top_pin_node": tile[net_name],
+                "top_at_clock": float(top_at_clock.max()),
+                "clock_sum": float(clock_sum[worst]),
+                "clock_cell": clock_names[worst],
+                "total": float(pin_sum.max()),
+                "bound": top.worst + float(clock_values[:, 2 + column].max()),
+            }
+            for index, name in enumerate(clock_names):
+                clock_rows.append((instance, name, net_name, clock_values[index, 0] + x0,
+                                   clock_values[index, 1] + y0, top_at_clock[index],
+                                   clock_values[index, 2 + column], clock_sum[index]))
+            if clock_sum[worst] > clock_limit:
+                failures.append(f"{instance} {net_name}: {clock_names[worst]} sees {clock_sum[worst]:.2f} mV "
+                                f"({pct(clock_sum[worst]):.2f}%) over the clock limit of {CLOCK_LIMIT_PCT}%")
+            if pin_sum.max() > total_limit:
+                failures.append(f"{instance} {net_name}: a cell sees {pin_sum.max():.2f} mV "
+                                f"({pct(pin_sum.max()):.2f}%) over the limit of {TOTAL_LIMIT_PCT}%")
+        results.append(result)
+        draw_map(out_dir / f"{instance}.png", instance, tile,
+                 [(net_name, pins[net_name], crossings[net_name][instance]) for net_name in NETS],
+                 clock_values[:, :2], total_limit)
+
+    # Tables
+    with open(out_dir / "clock_levels.csv", "w") as target:
+        target.write("instance,clock_cell,net,x_um,y_um,top_mv,tile_mv,sum_mv\n")
+        for row in clock_rows:
+            target.write("{},{},{},{:.3f},{:.3f},{:.4f},{:.4f},{:.4f}\n".format(*row))
+    fields = ["top_crossing", "top_pin_node", "top_at_clock", "clock_sum", "total", "bound"]
+    with open(out_dir / "levels.csv", "w") as target:
+        target.write("instance,net," + ",".join(f"{name}_mv" for name in fields) + ",clock_cell\n")
+        for result in results:
+            for net_name in NETS:
+                values = result[net_name]
+                target.write(f"{result['instance']},{net_name},"
+                             + ",".join(f"{values[name]:.4f}" for name in fields)
+                             + f",{values['clock_cell']}\n")
+
+    lines = [
+        f"Drops in mV at {volts} V; limits {CLOCK_LIMIT_PCT}% ({clock_limit:.2f} mV) at a clock cell and "
+        f"{TOTAL_LIMIT_PCT}% ({total_limit:.2f} mV) at any cell",
+        "",
+        f"{'instance':<10}{'net':<5}{'top pins':>10}{'top node':>10}{'clock sum':>11}{'(%)':>7}"
+        f"{'bound':>8}{'any cell':>10}{'(%)':>7}  worst clock cell",
+    ]
+    for result in results:
+        for net_name in NETS:
+            values = result[net_name]
+            lines.append(f"{result['instance']:<10}{net_name:<5}{values['top_crossing']:>10.2f}"
+                         f"{values['top_pin_node']:>10.2f}{values['clock_sum']:>11.2f}"
+                         f"{pct(values['clock_sum']):>7.2f}{values['bound']:>8.2f}"
+                         f"{values['total']:>10.2f}{pct(values['total']):>7.2f}  {values['clock_cell']}")
+    worst_clock = max((result[net_name]["clock_sum"], result["instance"], net_name)
+                      for result in results for net_name in NETS)
+    worst_total = max((result[net_name]["total"], result["instance"], net_name)
+                      for result in results for net_name in NETS)
+    worst_pins = max((result[net_name]["top_crossing"], result["instance"], net_name)
+                     for result in results for net_name in NETS)
+    tile_clock = float(clock_values[:, 2:].max())
+    lines += [
+        "",
+        f"worst clock cell sum  {worst_clock[0]:6.2f} mV  {pct(worst_clock[0]):5.2f}%  "
+        f"{worst_clock[1]} {worst_clock[2]}  (limit {CLOCK_LIMIT_PCT}%)",
+        f"worst cell sum        {worst_total[0]:6.2f} mV  {pct(worst_total[0]):5.2f}%  "
+        f"{worst_total[1]} {worst_total[2]}  (limit {TOTAL_LIMIT_PCT}%)",
+        f"tile at clock cells   {tile_clock:6.2f} mV  {pct(tile_clock):5.2f}%  (target {TILE_CLOCK_TARGET_PCT}%)",
+        f"top at tile pins      {worst_pins[0]:6.2f} mV  {pct(worst_pins[0]):5.2f}%  "
+        f"{worst_pins[1]} {worst_pins[2]}  (target {TOP_PIN_TARGET_PCT}%)",
+    ]
+    lines += [f"FAIL {text}" for text in failures] or ["PASS"]
+    report = "\n".join(lines) + "\n"
+    (out_dir / "levels.rpt").write_text(report)
+    print(report, end="")
+    return 1 if failures else 0
+
+
+def main(arguments):
+    try:
+        if len(arguments) == 2 and arguments[0] == "solve":
+            command_solve(pathlib.Path(arguments[1]))
+            return 0
+        if len(arguments) == 4 and arguments[0] == "check":
+            return command_check(*(pathlib.Path(text) for text in arguments[1:]))
+    except InputError as error:
+        print(f"ir_levels: {error}", file=sys.stderr)
+        return 1
+    print(__doc__, file=sys.stderr)
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
