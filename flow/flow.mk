@@ -9,6 +9,7 @@
 # tile-place      placed, stitched and repaired tile, with its picture
 # tile-cts        clock tree, setup and hold repair at SS and FF
 # tile-route      global and detailed routes on M1 to M6, with its picture
+# tile-eco        last setup repair on the routed tile
 # tile-finish     filled tile, per-mode reports, netlist and SPEF a corner
 # tile-gds        GDS of the finished tile, cells kept as instances
 # tile-views      abstract LEF and one Liberty view a corner of the routed tile
@@ -16,7 +17,7 @@
 # top-synth       top netlist with the tile as a black box, build/ibis_top/synth/ibis_top.v
 # top-equivalence     top netlist proved equal to the RTL, the tile as a black box
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views tile-equivalence top-synth top-equivalence FORCE
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-eco tile-finish tile-gds tile-views tile-equivalence top-synth top-equivalence FORCE
 
 TILE_BUILD := $(BUILD)/ibis_tile
 TOP_BUILD  := $(BUILD)/ibis_top
@@ -41,6 +42,7 @@ tile-pdn:       $(TILE_BUILD)/pdn/ibis_tile.def
 tile-place:     $(TILE_BUILD)/place/ibis_tile.def $(TILE_BUILD)/place/ibis_tile.png
 tile-cts:       $(TILE_BUILD)/cts/ibis_tile.def
 tile-route:     $(TILE_BUILD)/route/ibis_tile.def $(TILE_BUILD)/route/ibis_tile.png
+tile-eco:       $(TILE_BUILD)/eco/ibis_tile.def
 tile-finish:    $(TILE_BUILD)/finish/ibis_tile.def $(TILE_BUILD)/finish/ibis_tile.png \
                 $(MODES:%=$(TILE_BUILD)/finish/ibis_tile.%.rpt)
 tile-gds:       $(TILE_BUILD)/gds/ibis_tile.gds
@@ -70,7 +72,10 @@ $(TILE_BUILD)/cts/inputs.sha: $(TILE_BUILD)/place/ibis_tile.def FORCE
 $(TILE_BUILD)/route/inputs.sha: $(TILE_BUILD)/cts/ibis_tile.def FORCE
 	@$(call stamp,$< $(TILE_SDC) $(TILE_SETTINGS) $(TILE_SUMMARY) flow/tile/route.tcl)
 
-$(TILE_BUILD)/finish/inputs.sha: $(TILE_BUILD)/route/ibis_tile.def FORCE
+$(TILE_BUILD)/eco/inputs.sha: $(TILE_BUILD)/route/ibis_tile.def FORCE
+	@$(call stamp,$< $(TILE_SDC) $(TILE_SETTINGS) $(TILE_SUMMARY) flow/tile/eco.tcl)
+
+$(TILE_BUILD)/finish/inputs.sha: $(TILE_BUILD)/eco/ibis_tile.def FORCE
 	@$(call stamp,$< $(TILE_SDC) $(TILE_SETTINGS) $(TILE_SUMMARY) flow/tile/finish.tcl)
 
 # Each layout stage reads the database of the one before it.

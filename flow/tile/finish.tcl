@@ -6,7 +6,7 @@ source flow/settings/asap7.tcl
 source flow/settings/ibis_tile.tcl
 source flow/tile/summary.tcl
 
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 read_signoff_corners
 set ::clock_tree_built 1
 read_sdc $sdc_file

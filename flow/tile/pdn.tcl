@@ -56,17 +56,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
-# South band M5 straps
+# South and bus band M5 straps
 # ----------------------------------------------------------------------------
 
 # pdngen draws straps over the whole core, so the extra M5 straps over the
-# ring stations are copies of the grid's own, moved east by the south pitch
-# and cut at the band's top. A second pass over the existing wires adds their
-# vias.
+# ring stations and the stage buses are copies of the grid's own, moved east
+# by the south pitch and cut at the bus band's top. Over the buses the M6
+# straps are sparse, and without these the drop there was 0.85% at virus
+# power. A second pass over the existing wires adds their vias.
 set m5        [[ord::get_db_tech] findLayer M5]
 set m5_track  [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 2]
 set shift     [expr {int(round($m5_south_pitch * $dbu / $m5_track)) * $m5_track}]
-set band_top  [expr {[$core yMin] + int($south_band * [$core dy])}]
+set band_top  [expr {[$core yMin] + int($bus_band * [$core dy])}]
 set m5_extra  0
 foreach name {VDD VSS} {
   set swire [lindex [[$block findNet $name] getSWires] 0]
@@ -88,7 +89,7 @@ add_pdn_connect -grid existing_grid -layers {M2 M5}
 add_pdn_connect -grid existing_grid -layers {M5 M6}
 pdngen
 
-puts [format "pdn: M6 pairs %d south (%.1f um), %d over the buses, %d north; %d M5 straps added south" \
+puts [format "pdn: M6 pairs %d south (%.1f um), %d over the buses, %d north; %d M5 straps added south and over the buses" \
         $south_straps $m6_south_pitch $bus_straps $north_straps $m5_extra]
 
 # ----------------------------------------------------------------------------
