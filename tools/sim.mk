@@ -14,7 +14,7 @@
 SIMULATOR    := poppy
 SIM_BUILD    := $(BUILD)/sim
 CELL_DIR     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-TOP_STAGE    ?= place
+TOP_STAGE    ?= finish
 TILE_NETLIST ?= $(BUILD)/ibis_tile/finish/ibis_tile.v
 TOP_NETLIST  ?= $(BUILD)/ibis_top/$(TOP_STAGE)/ibis_top.v
 SIM_RTL      := rtl/ibis_pkg.sv $(filter-out rtl/ibis_pkg.sv,$(sort $(wildcard rtl/*.sv)))
