@@ -10,7 +10,7 @@
 
 FLAT_BUILD   := $(BUILD)/flat
 FLAT_FAULTS  := $(FLAT_BUILD)/faults
-TOP_STAGE    ?= place
+TOP_STAGE    ?= finish
 FLAT_MODES   := func shift capture
 FLAT_CORNERS := SS FF
 FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=$(mode)_%))

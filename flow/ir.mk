@@ -11,7 +11,7 @@
 
 IR_TILE     := $(BUILD)/ibis_tile
 IR_TOP      := $(BUILD)/ibis_top
-TOP_STAGE   ?= place
+TOP_STAGE   ?= finish
 # Toggle rate of the data nets a ring cycle. At 0.2 the tile draws what
 # sign-off's power check measures on the workload run (41.4 mW against
 # 41.6 mW), where every net toggling each cycle gives 119 mW.
