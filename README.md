@@ -8,7 +8,7 @@ and the queues of one stop. It is hardened once and placed eight times in
 `ibis_top`, which adds the ordering point, the two closing links and the
 register port. There are no macros.
 
-![ibis_top placed: eight tiles in a row above the spine](runs/ibis_top_place.png)
+![ibis_top routed: eight tiles in a row above the spine](runs/ibis_top_finish.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst) and its ports,
 formats and registers in [doc/interface.rst](doc/interface.rst). The plan's
@@ -19,34 +19,40 @@ models in [doc/model.rst](doc/model.rst) and the integration notes in
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed and
-proved equal to their RTL at 714 ps. The tile is also routed with no router
-violation, filled and streamed to GDS, and misses setup by 3.5 ps at SS on
-its `cw_in_data` inputs. The top has no clock tree or routing yet, the full
-sign-off run has not been made, and the RTL is not frozen. The figures below
-come from commit `03431e3`, and the routed tile's from the commit that added
-its stages; each names its run in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. Both levels are routed with no router
+violation, filled, streamed to GDS (the tile's GDS merged into the top's) and
+proved equal to their RTL at 714 ps. The whole sign-off run has been made at
+both levels (runs G1 and G2). The tile misses setup by 2.6 ps on two ring
+outputs. The top misses setup on the cluster ports by about 55 to 70 ps in
+both directions, and flat timing across the hierarchy shows hold misses of up
+to 15.7 ps on cluster inputs into the tiles. The cause and the likely RTL fix
+are given in [runs/r2_first_pass.rst](runs/r2_first_pass.rst). The RTL is
+**not frozen**, since that fix changes the cluster ports. The figures below
+come from commit `FIGURE_COMMIT`, and each names its run in
+[runs/runs.rst](runs/runs.rst).
 
 The targets and the measured results are given in the following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ring clock at SS, setup | 714 ps, 5% OCV, 25 ps uncertainty | tile WNS +19.1 ps, top +9.3 ps, at placement with ideal clocks | P3, P5 |
-| Setup after routing, tile | 714 ps at SS | WNS -3.5 ps, TNS -3.6 ps on `cw_in_data` inputs | R1 |
-| Hold at FF | closed | tile +1.3 ps after routing; top not measured | R1 |
-| Tile size | about 39,000 cells | 38,735 cells synthesized, `FILTER_COUNTERS` = 72 | S2 |
-| Top's own size | about 28,000 cells | 32,660 cells synthesized, 89,414 placed with buffers and taps | S3, P5 |
-| SLVT share | at most 32% at each level | tile 14.8%, top 5.1% | P3, P5 |
-| Tile outline | 2.5:1 at 64% | 155.9 x 63.7 um, 67.8% after placement | P3 |
-| Die | tiles in a row, channels at most 10 um | 1,347.4 x 150.4 um, 9.99 um channels | P5 |
+| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | WNS -2.6 ps, TNS -2.7 ps (flow); sign-off in G1 | R2, G1 |
+| Setup at SS, top | 714 ps | WNS -53.2 ps on cluster ports (flow); sign-off in G2 | T1, G2 |
+| Hold at FF | closed | tile +4.5 ps, top +3.7 ps with the tile's views; flat -15.7 ps on cluster inputs | R2, T1, F1 |
+| Flat timing, setup | 714 ps | -55.0 ps in func and capture, +196.8 ps in shift | F1 |
+| Tile size | about 39,000 cells | 38,735 synthesized, 48,614 routed, `FILTER_COUNTERS` = 72 | S2, R2 |
+| Top's own size | about 28,000 cells | 32,660 synthesized, 95,580 routed with buffers, taps and fill | S3, T1 |
+| SLVT share | at most 32% at each level | tile 10.0%, top 12.6% | F1 |
+| Tile outline | 2.5:1 at 64% | core 153.7 x 61.6 um, 72.7% after routing | R2 |
+| Die | tiles in a row, channels at most 10 um | 1,347.4 x 150.4 um, 9.99 um channels | T1 |
 | Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | B1 |
 | Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | B1 |
-| Static IR, tile | 0.8% | not measured | open |
-| Static IR, top | 1.6% (grid target 1.1%) | 0.79% estimated with 45 mW a tile, not sign-off | P5 |
-| IR at clock buffers | 1.6% for both levels | not measured | open |
-| Equivalence | placed netlist equal to RTL | proved at both levels | P3, P5 |
-| Router violations, tile | none | 0, one global-route edge at capacity | R1 |
-| DRC, LVS | clean | not run | open |
+| Static IR, tile | 0.8% | sign-off in G1; 0.90% with the feed at the top's M7 straps | G1, I1 |
+| Static IR, top | 1.6% (grid target 1.1%) | sign-off in G2; 0.54% at the tiles' pins | G2, I1 |
+| IR at clock buffers | 1.6% for both levels | worst 1.20% (`u_tile_7`), every instance under 1.6% | I1 |
+| Equivalence | routed netlist equal to RTL | proved at both levels | Q2 |
+| Router violations | none | 0 at both levels | R2, T1 |
+| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass | V1 |
+| DRC, LVS | clean | sign-off in G1 and G2 | G1, G2 |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending).
 
@@ -59,10 +65,17 @@ pictures and `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks at both levels, the flow at full size as far as it goes, the floorplan checks, the early sign-off and the equivalence checks |
-| `make tile-place`, `make top-place` | the flow of one level through placement |
-| `make tile-views` | the tile's abstract and its Liberty view at SS, TT and FF |
-| `make top-ir` | the top's static drop from the bumps, an estimate |
+| `make ci` | the test command: sign-off's function checks and coverage at both levels, both levels through routing, GDS and views, the floorplan and slack checks, equivalence, scan shift, reset, flat timing, SLVT share and IR at every clock cell |
+| `make tile-finish`, `make top-finish` | the flow of one level through fill and the per-mode reports |
+| `make tile-gds`, `make top-gds` | GDS of each level, the tile's merged into the top's |
+| `make tile-views`, `make top-views` | hand-off views: abstract LEF and Liberty at SS, TT and FF; the netlist, SPEF and SDC lie in `build/LEVEL/finish` and `build/LEVEL/views` |
+| `make tile-scan-shift`, `make top-scan-shift` | a pattern flushed through every scan chain of the final netlist |
+| `make tile-four-state`, `make top-four-state` | control outputs known after reset from an unknown start |
+| `make flat-timing`, `make cell-share` | timing of the top with the eight tile netlists and their parasitics, SLVT share and utilization |
+| `make tile-ir`, `make top-ir-levels` | static drop of each level and of both together at every clock cell, with a map for each instance |
 | `make model` | the Murphi models, outside CI |
+
+Pass `TOP_STAGE=finish` to the top's own checks once the top is finished;
+their default is the placed top.
 
 `build/` holds every result and is never committed.
