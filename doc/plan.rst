@@ -597,6 +597,15 @@ cluster outputs                                                  420 ps
 register port has 4 ns of input and output delay on its 10 ns ``reg_clk``,
 and its flops sit next to its pins at the west end.
 
+The routed top does not meet the cluster budgets (run T1). Its port budgets
+count from the mean arrival at the top's own registers, 550 to 600 ps down a
+tree that crosses the die, and with 5% OCV on both clock paths the late
+reference and the early tile clock lie about 70 ps apart. The spine takes
+70 to 75 ps where 60 ps are planned. The cluster ports miss setup by up to
+70 ps in both directions, and flat timing shows a hold miss of 15.7 ps on
+cluster inputs (run F1). Registering the cluster handshakes at the tile's
+ports is the likely fix, and it changes their cycle timing.
+
 10 Power grid and IR drop
 =========================
 
@@ -683,8 +692,7 @@ below it are set from the per-instance IR script.
 
 Cells are LVT, with SLVT only where timing needs it. SLVT is at most 32% of
 the cells at each level, the specification's limit, and LVT is free. The
-share after placement is 14.8% in the tile (run P3) and 5.1% in the top (run
-P5). Clock gates,
+share after routing is 10.0% in the tile and 12.6% in the top (run F1). Clock gates,
 scan flops, OCV and uncertainty are all in the first placed timing.
 
 12 Test
