@@ -39,7 +39,6 @@ verdict() {
 step lock               signoff lock
 step tile-function      verdict "$log_dir/tile-function" signoff/ibis_tile.toml --only lock,design,bench,coverage,mutants -j 8
 step top-function       verdict "$log_dir/top-function"  signoff/ibis_top.toml  --only lock,design,bench,coverage,mutants -j 8
-step four-state         make tile-four-state top-four-state
 step four-state-fault   make four-state-selftest
 
 # Tile through routing, GDS and views
@@ -47,8 +46,9 @@ step tile-flow          make tile-finish tile-gds tile-views
 step tile-floorplan     python3 scripts/check_floorplan.py ibis_tile
 step tile-early         verdict "$log_dir/tile-early" signoff/ibis_tile.toml --early "${BUILD:-build}/ibis_tile/place/ibis_tile.def"
 step tile-slack         python3 scripts/check_slack.py ibis_tile
-step tile-equivalence       make tile-equivalence
+step tile-equivalence   make tile-equivalence
 step tile-scan-shift    make tile-scan-shift
+step tile-four-state    make tile-four-state
 step scan-shift-fault   make scan-shift-selftest
 step tile-ir            make tile-ir
 
@@ -58,12 +58,13 @@ step top-sources        make top-sources
 step top-floorplan      python3 scripts/check_floorplan.py ibis_top
 step top-early          verdict "$log_dir/top-early" signoff/ibis_top.toml --early "${BUILD:-build}/ibis_top/place/ibis_top.def"
 step top-slack          python3 scripts/check_slack.py ibis_top
-step top-equivalence        make top-equivalence
-step top-scan-shift     make top-scan-shift TOP_STAGE=finish
-step cell-share         make cell-share TOP_STAGE=finish
-step flat-timing        make flat-timing TOP_STAGE=finish
-step ir-levels          make top-ir-levels TOP_STAGE=finish
-step ir-levels-fault    make ir-levels-selftest TOP_STAGE=finish
+step top-equivalence    make top-equivalence
+step top-scan-shift     make top-scan-shift
+step top-four-state     make top-four-state
+step cell-share         make cell-share
+step flat-timing        make flat-timing
+step ir-levels          make top-ir-levels
+step ir-levels-fault    make ir-levels-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then
