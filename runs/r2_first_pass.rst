@@ -1,6 +1,6 @@
-==========================================
-First pass to GDS and sign-off (R2, T1, F1)
-==========================================
+==============================
+First pass to GDS and sign-off
+==============================
 
 1 Tile
 ======
@@ -123,3 +123,49 @@ The IR figures use a toggle rate of 0.2 on every data net, which gives the
 tile the 41.6 mW that sign-off's power check measures on the workload run
 (41.4 mW). The tile's own drop is taken with the feed at the crossings of the
 top's M7 straps, so it is higher than sign-off's, which feeds every M6 pin.
+
+4 Sign-off
+==========
+
+The tile's whole run (G1) ends in SIGNOFF PASS. Its main figures are given
+in the following table, and the verdict lines are kept in
+``g1_tile_signoff.txt``.
+
+==========================  ===================================================
+Figure                      G1
+==========================  ===================================================
+Setup, SS                   +5.7 ps (``cw_in_slot[10]``); the router read -2.6
+Hold, FF                    +3.3 ps
+Static drop                 0.60%, 4.21 mV at ``clkbuf_2_1__f_ring_clk``
+Power, workload at TT       41.7 mW
+Clock skew at port regs     10.8 ps against 35.7 ps
+DRC, LVS                    clean, 0 shorts
+Coverage, mutants           100% lines and branches, 29 of 30 and 17 of 20
+==========================  ===================================================
+
+The top's whole run (G2) was started on the same build. When these figures
+were taken it had passed lock, size, design, structure, equiv, rtl, bench,
+coverage, gatesim, mutants, grid, placement, power, lvs and macros, and failed
+ir:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 4422 s
+           fail drop/VDD: 3.3854 % (at most 1.6), 23.7 mV at u_tile_5 (922.509, 109.748)
+           fail drop/VSS: 3.2241 % (at most 1.6), 22.6 mV at u_tile_4 (756.621, 109.364)
+
+Its timing, electrical, DRC and the remaining checks had not finished, so
+the top's setup miss is known from the flow and from flat timing only. The
+project's own IR script reads about 1.0% for the same grid, with M8 and M9 at
+M7's sheet resistance as sign-off takes them. The difference is not yet
+explained and is the first thing to settle, since the script's per-instance
+figures rest on it.
+
+5 Not done
+==========
+
+- The RTL is not frozen (section 2).
+- The top's setup and hold misses on the cluster ports are open.
+- The top's grid fails sign-off's drop limit.
+- The top's whole sign-off run did not finish before these records were
+  written.

@@ -19,25 +19,28 @@ models in [doc/model.rst](doc/model.rst) and the integration notes in
 
 ## Status
 
-The design is **not signed off**. Both levels are routed with no router
-violation, filled, streamed to GDS (the tile's GDS merged into the top's) and
-proved equal to their RTL at 714 ps. The whole sign-off run has been made at
-both levels (runs G1 and G2). The tile misses setup by 2.6 ps on two ring
-outputs. The top misses setup on the cluster ports by about 55 to 70 ps in
-both directions, and flat timing across the hierarchy shows hold misses of up
-to 15.7 ps on cluster inputs into the tiles. The cause and the likely RTL fix
-are given in [runs/r2_first_pass.rst](runs/r2_first_pass.rst). The RTL is
-**not frozen**, since that fix changes the cluster ports. The figures below
-come from commit `FIGURE_COMMIT`, and each names its run in
-[runs/runs.rst](runs/runs.rst).
+The tile is **signed off** (SIGNOFF PASS, run G1). The top is not. Both
+levels are routed with no router violation, filled, streamed to GDS (the
+tile's GDS merged into the top's) and proved equal to their RTL at 714 ps.
+The top misses setup on the cluster ports by about 55 to 70 ps in both
+directions, flat timing across the hierarchy shows hold misses of up to
+15.7 ps on cluster inputs into the tiles, and sign-off reads a static drop of
+3.39% at the top against 1.6%. The whole sign-off run of the top (G2) had
+passed 15 checks and failed `ir` when these figures were taken, and its
+timing, DRC and remaining checks had not finished. The cause of the timing
+misses and the likely RTL fix are given in
+[runs/r2_first_pass.rst](runs/r2_first_pass.rst). The RTL is **not frozen**,
+since that fix changes the cluster ports. The figures below come from the
+build of commit `4a76eb3` (later commits leave the layout flow unchanged),
+and each names its run in [runs/runs.rst](runs/runs.rst).
 
 The targets and the measured results are given in the following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | WNS -2.6 ps, TNS -2.7 ps (flow); sign-off in G1 | R2, G1 |
-| Setup at SS, top | 714 ps | WNS -53.2 ps on cluster ports (flow); sign-off in G2 | T1, G2 |
-| Hold at FF | closed | tile +4.5 ps, top +3.7 ps with the tile's views; flat -15.7 ps on cluster inputs | R2, T1, F1 |
+| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +5.7 ps at sign-off; the flow's own extraction reads -2.6 ps | G1, R2 |
+| Setup at SS, top | 714 ps | WNS -53.2 ps on cluster ports (flow); not finished in G2 | T1 |
+| Hold at FF | closed | tile +3.3 ps at sign-off, top +3.7 ps with the tile's views; flat -15.7 ps on cluster inputs | G1, T1, F1 |
 | Flat timing, setup | 714 ps | -55.0 ps in func and capture, +196.8 ps in shift | F1 |
 | Tile size | about 39,000 cells | 38,735 synthesized, 48,614 routed, `FILTER_COUNTERS` = 72 | S2, R2 |
 | Top's own size | about 28,000 cells | 32,660 synthesized, 95,580 routed with buffers, taps and fill | S3, T1 |
@@ -46,13 +49,13 @@ The targets and the measured results are given in the following table.
 | Die | tiles in a row, channels at most 10 um | 1,347.4 x 150.4 um, 9.99 um channels | T1 |
 | Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | B1 |
 | Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | B1 |
-| Static IR, tile | 0.8% | sign-off in G1; 0.90% with the feed at the top's M7 straps | G1, I1 |
-| Static IR, top | 1.6% (grid target 1.1%) | sign-off in G2; 0.54% at the tiles' pins | G2, I1 |
-| IR at clock buffers | 1.6% for both levels | worst 1.20% (`u_tile_7`), every instance under 1.6% | I1 |
+| Static IR, tile | 0.8% | 0.60% at sign-off (41.7 mW); 0.90% with the feed at the top's M7 straps only | G1, I1 |
+| Static IR, top | 1.6% (grid target 1.1%) | 3.39% at sign-off; the project's script reads about 1.0% | G2, I1 |
+| IR at clock buffers | 1.6% for both levels | 1.20% by the project's script, which reads the top far below sign-off, so not met | I1, G2 |
 | Equivalence | routed netlist equal to RTL | proved at both levels | Q2 |
 | Router violations | none | 0 at both levels | R2, T1 |
 | Scan chains | every chain flushes | 8 tile chains and 9 top chains pass | V1 |
-| DRC, LVS | clean | sign-off in G1 and G2 | G1, G2 |
+| DRC, LVS | clean | tile clean; top LVS clean, DRC not finished | G1, G2 |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending).
 
