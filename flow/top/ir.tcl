@@ -26,9 +26,13 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# The kit gives M8 and M9 no resistance; these match the layers below.
-set_layer_rc -layer M8 -resistance 1.0e-2
-set_layer_rc -layer M9 -resistance 1.0e-2
+# The kit gives M8 and M9 no sheet resistance. They take M7's, which is what
+# the kit's extraction gives the three top layers alike.
+set tech [ord::get_db_tech]
+set m7_ohms [[$tech findLayer M7] getResistance]
+if {$m7_ohms <= 0} { error "ir: M7 has no sheet resistance" }
+foreach layer {M8 M9} { [$tech findLayer $layer] setResistance $m7_ohms }
+puts "ir: M7 to M9 at $m7_ohms ohm a square"
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
