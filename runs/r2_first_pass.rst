@@ -145,8 +145,10 @@ Coverage, mutants           100% lines and branches, 29 of 30 and 17 of 20
 
 The top's whole run (G2) was started on the same build. When these figures
 were taken it had passed lock, size, design, structure, equiv, rtl, bench,
-coverage, gatesim, mutants, grid, placement, power, lvs and macros, and failed
-ir:
+coverage, gatesim, mutants, grid, placement, power, lvs and macros. It failed
+crossings, since the top's configuration lists no [[crossing]] yet (88
+crossings of the register port, the raw resets and the test-mode reset
+bypass), and ir:
 
 .. code-block:: text
 
@@ -167,5 +169,6 @@ figures rest on it.
 - The RTL is not frozen (section 2).
 - The top's setup and hold misses on the cluster ports are open.
 - The top's grid fails sign-off's drop limit.
+- The top's crossings are not listed in its sign-off configuration.
 - The top's whole sign-off run did not finish before these records were
   written.

@@ -48,8 +48,8 @@ F1     4a76eb3   flat timing, SLVT share                          setup -55.0 ps
                                                                   and 12.6%
 I1     4a76eb3   IR of both levels at every clock cell            worst 1.20%, tile alone 0.90%
 G1     4a76eb3   whole sign-off run, tile                         SIGNOFF PASS
-G2     4a76eb3   whole sign-off run, top                          15 checks pass, ir fails (3.39%); timing,
-                                                                  DRC and the rest unfinished at landing
+G2     4a76eb3   whole sign-off run, top                          15 checks pass, ir (3.39%) and crossings
+                                                                  fail, timing and DRC unfinished when recorded
 =====  ========  ===============================================  ==============================================
 
 2 Records

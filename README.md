@@ -26,7 +26,8 @@ The top misses setup on the cluster ports by about 55 to 70 ps in both
 directions, flat timing across the hierarchy shows hold misses of up to
 15.7 ps on cluster inputs into the tiles, and sign-off reads a static drop of
 3.39% at the top against 1.6%. The whole sign-off run of the top (G2) had
-passed 15 checks and failed `ir` when these figures were taken, and its
+passed 15 checks and failed `ir` and `crossings` when these figures were
+taken, and its
 timing, DRC and remaining checks had not finished. The cause of the timing
 misses and the likely RTL fix are given in
 [runs/r2_first_pass.rst](runs/r2_first_pass.rst). The RTL is **not frozen**,
