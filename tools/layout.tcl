@@ -19,9 +19,15 @@ proc build_clock_tree {max_skew useful_skew sink_slew ndr {buffers {}} {nets {}}
 }
 
 # Timing repair on routed wires. Scope "every" takes any gain, "timing"
-# leaves slew and load repair out.
+# leaves slew and load repair out. A hold margin of "none" leaves hold to a
+# later stage.
 proc repair_routed {rounds setup_margin route_args scope {hold_margin 0}} {
-  set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin]
+  set options [list -rounds $rounds -setup_margin $setup_margin]
+  if {$hold_margin eq "none"} {
+    lappend options -skip_hold
+  } else {
+    lappend options -hold_margin $hold_margin
+  }
   switch -- $scope {
     every   { lappend options -all_gains }
     timing  { lappend options -skip_design }

@@ -5,6 +5,7 @@
 SYNTH    := gatesyn
 PNR      := laypnr
 VIEWER   := openroad
+EXTRACTOR := openroad
 STREAMER := klayout
 HOOKS    := tools/layout.tcl
 THREADS  ?= 8
@@ -28,6 +29,10 @@ layout = mkdir -p $(dir $(2)) && $(3) LAYOUT_HOOKS=$(HOOKS) $(PINNED) $(PNR) -th
 
 # $(call picture,SCRIPT,LOG,VARIABLES): an image of a DEF, without a display
 picture = mkdir -p $(dir $(2)) && $(3) QT_QPA_PLATFORM=offscreen $(PINNED) $(VIEWER) -no_init -exit $(1) \
+          > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call extract,SCRIPT,LOG,VARIABLES): parasitics of a routed DEF
+extract = mkdir -p $(dir $(2)) && $(3) $(PINNED) $(EXTRACTOR) -no_init -exit $(1) \
           > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # $(call stream,SCRIPT,DEF,GDS,LOG,LEFS,BLOCK_GDS): a DEF streamed to GDS
