@@ -8,11 +8,12 @@
 # top-place      placed, stitched and repaired top, with its picture
 # top-cts        clock trees, setup and hold repair at SS and FF
 # top-route      global and detailed routes on M2 to M7, with its picture
+# top-eco        hold and setup repair on the kit's extraction of the routes
 # top-finish     filled top, per-mode reports, netlist and SPEF
 # top-gds        GDS of the finished top with the tile's GDS merged
 # top-views      abstract LEF and one Liberty view a corner of the top
 
-.PHONY: top-floorplan top-scan top-pdn top-place top-cts top-route top-finish top-gds top-views top-sources
+.PHONY: top-floorplan top-scan top-pdn top-place top-cts top-route top-eco top-finish top-gds top-views top-sources
 
 TOP_BUILD    ?= $(BUILD)/ibis_top
 TOP_SETTINGS := flow/settings/asap7.tcl flow/top/settings.tcl $(HOOKS)
@@ -24,6 +25,7 @@ top-pdn:       $(TOP_BUILD)/pdn/ibis_top.def $(TOP_BUILD)/pdn/power_sources.toml
 top-place:     $(TOP_BUILD)/place/ibis_top.def $(TOP_BUILD)/place/ibis_top.png
 top-cts:       $(TOP_BUILD)/cts/ibis_top.def
 top-route:     $(TOP_BUILD)/route/ibis_top.def $(TOP_BUILD)/route/ibis_top.png
+top-eco:       $(TOP_BUILD)/eco/ibis_top.def
 top-finish:    $(TOP_BUILD)/finish/ibis_top.def $(MODE_RUNS:%=$(TOP_BUILD)/finish/ibis_top.%.rpt)
 top-gds:       $(TOP_BUILD)/gds/ibis_top.gds
 top-views:     $(TOP_BUILD)/views/ibis_top.lef $(CORNERS:%=$(TOP_BUILD)/views/ibis_top_%.lib)
@@ -52,12 +54,21 @@ $(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/ibis_top.def $(TOP_TILE_LIBS) FO
 $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/ibis_top.def FORCE
 	@$(call stamp,$< $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/clock.tcl $(BUILD)/ibis_tile/finish/ibis_tile.summary flow/top/route.tcl)
 
-$(TOP_BUILD)/finish/inputs.sha: $(TOP_BUILD)/route/ibis_top.def FORCE
-	@$(call stamp,$< $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/clock.tcl $(BUILD)/ibis_tile/finish/ibis_tile.summary flow/top/finish.tcl)
+$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/ibis_top.def $(TOP_BUILD)/route/ibis_top.rcx.spef FORCE
+	@$(call stamp,$< $(TOP_BUILD)/route/ibis_top.rcx.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl)
+
+$(TOP_BUILD)/finish/inputs.sha: $(TOP_BUILD)/eco/ibis_top.def $(TOP_BUILD)/eco/ibis_top.rcx.spef FORCE
+	@$(call stamp,$< $(TOP_BUILD)/eco/ibis_top.rcx.spef $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/clock.tcl $(BUILD)/ibis_tile/finish/ibis_tile.summary flow/top/finish.tcl)
 
 # Each layout stage reads the database of the one before it.
 $(TOP_BUILD)/%/ibis_top.def: $(TOP_BUILD)/%/inputs.sha
 	$(call layout,flow/top/$*.tcl,$(@D)/$*.log)
+
+# Parasitics of a routed stage by the kit's rules, in the extractor that
+# sign-off runs
+$(TOP_BUILD)/%/ibis_top.rcx.spef: $(TOP_BUILD)/%/ibis_top.def flow/extract.tcl
+	$(call extract,flow/extract.tcl,$(@D)/extract.log,EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	  EXTRACT_LEFS=$(abspath $(BUILD)/ibis_tile/views/ibis_tile.lef))
 
 $(TOP_BUILD)/pdn/power_sources.toml: $(TOP_BUILD)/pdn/ibis_top.def flow/top/power_sources.tcl
 	$(call layout,flow/top/power_sources.tcl,$(@D)/power_sources.log)

@@ -8,7 +8,7 @@ source flow/tile/summary.tcl
 source flow/top/clock.tcl
 set_thread_count $threads
 
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 read_signoff_corners
 read_liberty -corner SS $tile_lib_ss
 read_liberty -corner FF $tile_lib_ff
@@ -49,9 +49,8 @@ write_verilog $build_dir/finish/$design.v
 # Parasitics and reports
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $rc_rules
-extract_parasitics
-write_spef $report.spef
+# Fillers add no wires, so the kit's extraction of the ECO stage stands.
+file copy -force $build_dir/eco/$design.rcx.spef $report.spef
 read_spef $report.spef
 # The SDC picks its port reference from the extracted clock, as sign-off does.
 read_sdc $sdc_file

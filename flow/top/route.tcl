@@ -152,7 +152,11 @@ puts "route: $changed delay buffers added or taken out, [llength $trimmed] chain
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_routed $routed_rounds $routed_setup_margin $route_args timing
+# Hold is left to the ECO stage, which pads only the register inputs that
+# miss it on the kit's extraction. The router's own hold pass added some
+# 3,900 buffers for 69 ends here, and their wires broke the design rules in
+# the link stages' regions.
+repair_routed $routed_rounds $routed_setup_margin $route_args timing none
 
 file delete $report.drc.rpt
 check_routes $report.drc.rpt
