@@ -724,21 +724,33 @@ given in the following table.
 Layer  Width (um)  Pitch (um)   Placement
 =====  ==========  ===========  ==================================================
 M1/M2  0.018       0.54         rails of the spine's rows
-M7     0.544       10.368       a VDD and a VSS strap 1.2 um apart, one pair
-                                astride the middle of every tile
+M7     0.544       10.368       over the tiles, a VDD strap on every tile's
+                                middle and a VSS strap 0.688 um west of it,
+                                centre to centre
+M7     0.544       over tiles   three more VSS straps at -1.376, +0.688 and
+                                +1.376 um from each tile's middle
+M7     0.544       10.368       over the spine, a VSS and a VDD strap 1.2 um
+                                apart, astride the tiles' middle lines
 M7     0.288       10.368       spine only, halfway between the pairs above
-M8     2.0         6.0          a VDD and a VSS strap 1 um apart
+M8     0.48        1.12         VDD and VSS straps in turn, 0.08 um apart
 M9     4.0         10.0         a VDD and a VSS strap 1 um apart
 =====  ==========  ===========  ==================================================
 
-The tile pitch of 165.888 um is exactly 16 M7 pitches, so one offset puts a
-pair over the middle of each of the eight tiles. Sign-off draws a tile's
-current at the middle of each of its M6 pins, and the pair takes it up to M7
-there, where the earlier grid at a 10.8 um pitch left up to 5.4 um of a
-0.288 um M6 strap in series. The spine's rails reach M7 directly through one
-via stack at each strap, so the spine's extra pair halves the length of rail
-that each stack serves. Over the spine M7 is shared with signals. Sign-off's
-feed points lie on the M9 straps under each 16 um pad, at 4 um steps.
+The tile pitch of 165.888 um is exactly 16 M7 pitches, so every strap stands
+at the same place against each of the eight tiles. Sign-off draws a tile's
+whole current at the middle of each of its M6 pins, so the VDD strap there
+takes it up with no M6 in series, and the VSS current reaches M7 within
+0.688 um on both sides. The straps over the spine keep the places of the
+earlier grid, where the cluster pins' wires reach the tiles' edges without
+design rule faults; with the tiles' straps carried down into the spine, the
+router left some 300 faults beside those pins. Both sets meet at the tiles'
+south edge and join through M8. M8 straps of 0.48 um need only the minimum
+spacing, so 86% of M8 carries current across the tiles, against 67% with
+2 um straps that must stand 1 um apart. The spine's rails reach M7 directly
+through one via stack at each strap, so the spine's extra pair halves the
+length of rail that each stack serves. Over the spine M7 is shared with
+signals. Sign-off's feed points lie on the M9 straps under each 16 um pad, at
+4 um steps.
 
 11 Cells
 ========

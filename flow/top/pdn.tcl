@@ -25,81 +25,106 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ----------------------------------------------------------------------------
 
-# Sign-off draws each tile's current at the middle of its M6 pins, so an M7
-# pair stands astride the middle of every tile. The tile pitch is 16 M7
-# pitches, so one offset serves all eight.
-set dbu      [$block getDbUnitsPerMicron]
-set core     [$block getCoreArea]
-set first    [[$block findInst u_tile_0] getBBox]
-set middle   [expr {([$first xMin] + [$first xMax]) / 2.0 / $dbu}]
-set m7_offset [expr {fmod($middle - $m7_pair_gap / 2 - $m7_width / 2 - [$core xMin] / double($dbu), $m7_pitch)}]
-
 # Rails reach M7 directly, so M3 to M6 over the spine stay free for the
-# hop bundles apart from one via stack at each rail and strap crossing.
+# hop bundles apart from one via stack at each rail and strap crossing. The
+# M7 straps are drawn below, and a second pass adds the vias to them.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr {$m7_pair_gap - $m7_width}] -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset [expr {$m8_spacing / 2}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch [expr {2 * ($m9_width + $m9_spacing)}] -offset [expr {$m9_spacing / 2}]
 
-# Default V6 arrays stand 34 nm apart, under the 45 nm that the rules ask
-# for, here and at the tiles' pins.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays break the wide-metal rules in the GDS
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-
-# ----------------------------------------------------------------------------
-# Tiles
-# ----------------------------------------------------------------------------
-
-# The tile's supply pins are its M6 straps.
-define_pdn_grid -name tile -macro -cells $tile_cell -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
 # ----------------------------------------------------------------------------
-# Spine straps
+# M7 straps
 # ----------------------------------------------------------------------------
 
-# The spine's rails meet M7 only at its straps, and its cells draw about a
-# quarter of the die's current, so a thinner M7 pair stands halfway between
-# every two up to the spine's top row. A second pass adds their vias.
+# The tile pitch is 16 M7 pitches, so every strap stands at the same place
+# against each tile's middle. Sign-off draws a tile's current at the middle
+# of its M6 pins, so over the tiles a VDD strap stands on each middle, with
+# VSS straps close on both sides. Over the spine the pairs keep the places
+# where the cluster pins' wires reach the tiles' edges without design rule
+# faults, and a thinner pair stands halfway between every two.
+set dbu       [$block getDbUnitsPerMicron]
+proc dbu {microns} {
+  global dbu
+  return [expr {int(round($microns * $dbu))}]
+}
+set core      [$block getCoreArea]
 set m7        [$tech findLayer M7]
+set first     [[$block findInst u_tile_0] getBBox]
+set middle    [expr {([$first xMin] + [$first xMax]) / 2}]
+set tile_y    [$first yMin]
+# Straps reach half a micron past the core, over its outer rails
+set bottom    [expr {[$core yMin] - [dbu 0.5]}]
+set top       [expr {[$core yMax] + [dbu 0.5]}]
 set spine_top [$core yMin]
 foreach row [$block getRows] {
   set spine_top [expr {max($spine_top, [[$row getBBox] yMax])}]
 }
-set shift [expr {int(round($m7_pitch / 2 * $dbu))}]
-set trim  [expr {int(round(($m7_width - $spine_m7_width) / 2 * $dbu))}]
-set spine_straps 0
-foreach name {VDD VSS} {
-  set swire [lindex [[$block findNet $name] getSWires] 0]
-  set spans {}
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $m7} { lappend spans [list [$box xMin] [$box xMax] [$box yMin]] }
+
+# Straps of one net and width at each pitch from the tile middle plus offset
+proc m7_straps {net_name offset width y1 y2} {
+  global block core m7 middle m7_pitch
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set pitch [dbu $m7_pitch]
+  set half  [expr {[dbu $width] / 2}]
+  set center [expr {$middle + [dbu $offset]}]
+  set center [expr {$center - (($center - [$core xMin]) / $pitch) * $pitch}]
+  set count 0
+  for {} {$center + $half <= [$core xMax]} {incr center $pitch} {
+    if {$center - $half < [$core xMin]} continue
+    odb::dbSBox_create $swire $m7 [expr {$center - $half}] $y1 [expr {$center + $half}] $y2 STRIPE
+    incr count
   }
-  foreach span $spans {
-    lassign $span left right bottom
-    if {$right + $shift > [$core xMax] || $bottom >= $spine_top} continue
-    odb::dbSBox_create $swire $m7 [expr {$left + $shift + $trim}] $bottom [expr {$right + $shift - $trim}] $spine_top STRIPE
-    incr spine_straps
+  return $count
+}
+
+# The two sets stop short of each other at the tiles' edge, since a strap
+# that meets another of its net at an offset is not a rectangle.
+set spine_end [expr {$tile_y - [dbu 0.5]}]
+set straps 0
+set spine_vss [expr {-$spine_m7_pair_gap / 2 - $m7_width / 2}]
+set spine_vdd [expr {$spine_vss + $spine_m7_pair_gap}]
+incr straps [m7_straps VSS $spine_vss $m7_width $bottom $spine_end]
+incr straps [m7_straps VDD $spine_vdd $m7_width $bottom $spine_end]
+incr straps [m7_straps VSS [expr {$spine_vss + $m7_pitch / 2}] $spine_m7_width $bottom $spine_top]
+incr straps [m7_straps VDD [expr {$spine_vdd + $m7_pitch / 2}] $spine_m7_width $bottom $spine_top]
+incr straps [m7_straps VDD 0 $m7_width $tile_y $top]
+incr straps [m7_straps VSS [expr {-$m7_pair_gap}] $m7_width $tile_y $top]
+
+# VSS straps beside each tile's VDD strap, over the tile only
+set half [expr {[dbu $m7_width] / 2}]
+set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_cell} continue
+  set box [$inst getBBox]
+  set tile_middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach offset $tile_m7_vss {
+    set center [expr {$tile_middle + [dbu $offset]}]
+    odb::dbSBox_create $vss_wire $m7 [expr {$center - $half}] [$box yMin] [expr {$center + $half}] [$box yMax] STRIPE
+    incr straps
   }
 }
 
+# Default V6 arrays stand 34 nm apart, under the 45 nm that the rules ask
+# for, here and at the tiles' pins, whose M6 straps are their supply pins.
 pdngen -reset
 define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid existing_grid -layers {M7 M8}
+define_pdn_grid -name tile -macro -cells $tile_cell -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 pdngen
-puts [format "pdn: M7 pairs at %.3f um pitch from %.3f um, %d spine straps" $m7_pitch $m7_offset $spine_straps]
+puts "pdn: $straps M7 straps"
 
 # ----------------------------------------------------------------------------
 # Signal blockage over the tiles

@@ -69,15 +69,21 @@ set synchronizer_heads {*sync*first_stage*}
 
 set rail_width   0.018
 set rail_pitch   0.54
-# M7 pairs repeat 16 times a tile pitch, one pair astride each tile's
-# middle, where the tiles' M6 pins meet the top's grid. The spine gets a
-# thinner pair halfway between.
-set m7_width       0.544
-set m7_pitch       10.368
-set m7_pair_gap    1.2
-set spine_m7_width 0.288
-set m8_width     2.0
-set m8_spacing   1.0
+# M7 pairs repeat 16 times a tile pitch. Over the tiles the VDD strap of
+# each pair stands on the tiles' middles, with its VSS strap m7_pair_gap to
+# the west, centre to centre, and more VSS straps at tile_m7_vss from each
+# middle. Over the spine the pairs are spine_m7_pair_gap apart and astride
+# the middle line, with a thinner pair halfway between.
+set m7_width           0.544
+set m7_pitch           10.368
+set m7_pair_gap        0.688
+set tile_m7_vss        {0.688 1.376 -1.376}
+set spine_m7_pair_gap  1.2
+set spine_m7_width     0.288
+# Narrow M8 straps need only the minimum spacing, so more of the layer
+# carries current across the tiles than 2 um straps 1 um apart.
+set m8_width     0.48
+set m8_spacing   0.08
 set m9_width     4.0
 set m9_spacing   1.0
 
