@@ -3,23 +3,26 @@
 # ============================================================================
 
 # tile-ir               finished tile at virus power, fed at the top's M7 straps
-# top-ir-levels         top drop with the tiles' power, added to the tile's own
-#                       at every copy, with a map of each copy
+# top-ir-levels         top drop at the virus power of the tiles and of the
+#                       top's cells, added to the tile's own at every copy,
+#                       with a map of each copy
 # ir-levels-selftest    the levels check on scaled and broken copies of its inputs
 
 .PHONY: tile-ir top-ir-levels ir-levels-selftest
 
-IR_TILE     := $(BUILD)/ibis_tile
-IR_TOP      := $(BUILD)/ibis_top
-TOP_STAGE   ?= finish
-# Toggle rate of the data nets a ring cycle. At 0.2 the tile draws what
-# sign-off's power check measures on the workload run (41.4 mW against
+IR_TILE      := $(BUILD)/ibis_tile
+IR_TOP       := $(BUILD)/ibis_top
+TOP_STAGE    ?= finish
+ACTIVITY_DIR ?= $(BUILD)/activity
+# Toggle rate of the tile's data nets a ring cycle. At 0.2 the tile draws
+# what sign-off's power check measures on the workload run (41.4 mW against
 # 41.6 mW), where every net toggling each cycle gives 119 mW.
 IR_ACTIVITY ?= 0.2
 IR_LEVELS   := scripts/ir_levels.py
 
 # Both analyses read the databases as they stand, so that no layout stage
-# runs again for them.
+# runs again for them. The top's takes the virus window's activity, whose
+# netlist simulation is the long step.
 tile-ir:       $(IR_TILE)/ir/ibis_tile.ir
 top-ir-levels: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
 	$(PINNED) python3 $(IR_LEVELS) check $(IR_TILE)/ir $(IR_TOP)/ir $(IR_TOP)/ir
@@ -28,11 +31,12 @@ $(IR_TILE)/ir/ibis_tile.ir: $(IR_TILE)/finish/ibis_tile.odb $(IR_TILE)/finish/ib
                             flow/tile/ir.tcl flow/settings/asap7.tcl flow/settings/ibis_tile.tcl flow/top/settings.tcl
 	$(call layout,flow/tile/ir.tcl,$(@D)/ir.log,BUILD_DIR=$(IR_TILE) IR_ACTIVITY=$(IR_ACTIVITY))
 
-$(IR_TOP)/ir/tiles.csv: $(IR_TOP)/$(TOP_STAGE)/ibis_top.odb $(IR_TOP)/pdn/VDD.vsrc $(IR_TOP)/pdn/VSS.vsrc \
-                        $(IR_TILE)/ir/ibis_tile.ir flow/top/ir.tcl flow/top/settings.tcl
-	$(call layout,flow/top/ir.tcl,$(@D)/ir.log,TOP_STAGE=$(TOP_STAGE))
+$(IR_TOP)/ir/tiles.csv: $(IR_TOP)/$(TOP_STAGE)/ibis_top.odb $(IR_TOP)/pdn/VDD.feeds.csv $(IR_TOP)/pdn/VSS.feeds.csv \
+                        $(ACTIVITY_DIR)/ibis_top.saif $(ACTIVITY_DIR)/ibis_tile_power.rpt flow/top/ir.tcl flow/top/settings.tcl
+	$(call layout,flow/top/ir.tcl,$(@D)/ir.log,TOP_STAGE=$(TOP_STAGE) \
+	  IR_SAIF=$(ACTIVITY_DIR)/ibis_top.saif IR_TILE_POWER=$(ACTIVITY_DIR)/ibis_tile_power.rpt)
 
-# Node voltages of both decks, one process a net
+# Node voltages of both decks, one process a net and network
 $(IR_TOP)/ir/VDD.crossings.csv: $(IR_TOP)/ir/tiles.csv $(IR_LEVELS)
 	$(PINNED) python3 $(IR_LEVELS) solve $(@D) > $(@D)/solve.log 2>&1 || { cat $(@D)/solve.log; exit 1; }
 	@cat $(@D)/solve.log
@@ -55,7 +59,8 @@ define ir_copy
   $(IR_TILE)/ir/VSS.voltage.csv > $(1)/tile/VSS.voltage.csv
 @awk -F, -v OFS=, -v s=$(2) -v c=$(3) 'NR > 1 { $$5 *= s * c; $$6 *= s * c } 1' \
   $(IR_TILE)/ir/clock_cells.csv > $(1)/tile/clock_cells.csv
-@awk -F, -v OFS=, -v s=$(2) 'NR > 1 { $$8 *= s; $$9 *= s } 1' $(IR_TOP)/ir/tiles.csv > $(1)/top/tiles.csv
+@cp $(IR_TOP)/ir/tiles.csv $(1)/top/
+@awk -F, -v OFS=, -v s=$(2) 'NR > 1 { $$3 *= s } 1' $(IR_TOP)/ir/tile_drops.csv > $(1)/top/tile_drops.csv
 @for net in VDD VSS; do \
   awk -F, -v OFS=, -v s=$(2) 'NR > 1 { $$4 *= s } 1' $(IR_TOP)/ir/$$net.crossings.csv > $(1)/top/$$net.crossings.csv; \
 done
@@ -80,7 +85,7 @@ ir-levels-selftest: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
 	rm $(IR_TEST)/missing/tile/clock_cells.csv
 	@$(call ir_case,$(IR_TEST)/missing,1,clock_cells.csv: missing)
 	@rm -rf $(IR_TEST)/deck && mkdir -p $(IR_TEST)/deck
-	@cp $(IR_TOP)/ir/ibis_top.ir $(IR_TOP)/ir/tiles.csv $(IR_TEST)/deck/
+	@cp $(IR_TOP)/ir/ibis_top.ir $(IR_TOP)/ir/tiles.csv $(IR_TOP)/ir/tile_pins.csv $(IR_TEST)/deck/
 	@for net in VDD VSS; do head -100 $(IR_TOP)/ir/$$net.sp > $(IR_TEST)/deck/$$net.sp; done
 	sed -i '50s/R=/R /' $(IR_TEST)/deck/VDD.sp $(IR_TEST)/deck/VSS.sp
 	@status=0; $(PINNED) python3 $(IR_LEVELS) solve $(IR_TEST)/deck > $(IR_TEST)/deck/solve.log 2>&1 || status=$$?; \

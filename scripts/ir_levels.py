@@ -6,13 +6,19 @@
 """Usage: ir_levels.py solve TOP_IR
           ir_levels.py check TILE_IR TOP_IR OUT
 
-solve reads the top's decks (NET.sp) and solved voltages (NET.voltage.csv),
-finds the voltage of every node, and writes NET.crossings.csv: the drop at
-each node of the tiles' M6 pins under an M7 via. check adds, at every tile
-copy, the top's drop interpolated from those crossings to the tile's own drop
-at each clock cell and at each cell pin, writes levels.rpt, levels.csv,
-clock_levels.csv and one map a copy, and exits 1 over a limit. Any missing
-file or unparsed line also exits 1.
+solve reads the top's decks (NET.sp), the analysis tool's voltages at the
+cell pins (NET.voltage.csv), the tiles (tiles.csv) and the middles of the
+tiles' supply pin shapes (tile_pins.csv). Each tile's current enters a node
+of its own, tied to the middle of each of its pin shapes, as in sign-off's
+analysis. solve finds the voltage of every node twice: on the deck alone,
+with the top's cells, to check its reading against the tool's voltages,
+and with the tiles' nodes and currents added. It writes tile_drops.csv
+(the drop at each tile's node) and NET.crossings.csv (the drop at each node
+of the tiles' M6 pins under an M7 via). check adds, at every tile copy, the top's drop
+interpolated from those crossings to the tile's own drop at each clock cell
+and at each cell pin, writes levels.rpt, levels.csv, clock_levels.csv and
+one map a copy, and exits 1 over a limit. Any missing file or unparsed line
+also exits 1.
 """
 
 import math
@@ -24,7 +30,7 @@ import struct
 import sys
 import zlib
 
-# One solver process a net, each on one thread
+# One solver process a net and network, each on one thread
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
 
@@ -42,6 +48,10 @@ TOP_PIN_TARGET_PCT = 1.1
 RESIDUAL = 1e-9
 MAX_ITERATIONS = 20000
 AGREEMENT_V = 50e-6
+
+# The tool ties a cell's pin node to its pin shapes by this resistance.
+PIN_OHMS = 1e-3
+PARTS = ("check", "total")
 
 
 class InputError(Exception):
@@ -168,12 +178,69 @@ def parse_deck(path):
             injected, fixed, levels.pop())
 
 
-def solve(deck_path):
-    """Voltage of every node, by conjugate gradients with a diagonal
-    preconditioner, as an offset from the sources' level."""
+def read_tiles(top_ir):
+    path, rows = read_csv(top_ir / "tiles.csv", "instance,orient,x0_um,y0_um,x1_um,y1_um,power_mw")
+    tiles = {}
+    for line_number, fields in rows:
+        if fields[1] != "R0":
+            raise InputError(f"{path}:{line_number}: orientation {fields[1]} is not handled")
+        values = [number(text, path, line_number) for text in fields[2:]]
+        tiles[fields[0]] = {"box": tuple(values[0:4]), "power_mw": values[4]}
+    return tiles
+
+
+def read_pin_middles(top_ir, tiles):
+    """Deck node names of the middles of each tile's pin shapes, by net."""
+    path, rows = read_csv(top_ir / "tile_pins.csv", "instance,net,layer,x_dbu,y_dbu")
+    middles = {net_name: {name: [] for name in tiles} for net_name in NETS}
+    for line_number, fields in rows:
+        if fields[1] not in middles or fields[0] not in tiles:
+            raise InputError(f"{path}:{line_number}: unknown pin {fields[0]}/{fields[1]}")
+        x, y = (int(number(text, path, line_number)) for text in fields[3:5])
+        middles[fields[1]][fields[0]].append(f"Node_{fields[2]}_{x}_{y}")
+    for net_name, by_tile in middles.items():
+        for name, nodes in by_tile.items():
+            if not nodes:
+                raise InputError(f"{path}: no {net_name} pin of {name}")
+    return middles
+
+
+def build_network(deck_path, middles, tiles, volts, with_tiles=True):
+    """The deck's network, with one more node a tile that draws the tile's
+    current over a link to each of its pin middles."""
     index, ends_a, ends_b, conductance, injected, fixed, level = parse_deck(deck_path)
+    tile_nodes = {}
+    links_a, links_b = [], []
+    for name in sorted(tiles) if with_tiles else []:
+        tile_nodes[name] = len(index)
+        index[f"Tile_{name}"] = len(index)
+        for pin in middles[name]:
+            if pin not in index:
+                raise InputError(f"{deck_path}: no node {pin} at a pin middle of {name}")
+            links_a.append(tile_nodes[name])
+            links_b.append(index[pin])
     size = len(index)
-    free = ~fixed
+    ends_a = np.concatenate([ends_a, links_a]).astype(np.int64)
+    ends_b = np.concatenate([ends_b, links_b]).astype(np.int64)
+    conductance = np.concatenate([conductance, np.full(len(links_a), 1.0 / PIN_OHMS)])
+
+    # A tile draws from the supply rail and feeds the ground rail.
+    currents = np.zeros(size)
+    currents[:len(injected)] = injected
+    sign = -1.0 if level > 0 else 1.0
+    for name, position in tile_nodes.items():
+        currents[position] = sign * tiles[name]["power_mw"] / 1000 / volts
+    fixed = np.concatenate([fixed, np.zeros(len(tile_nodes), bool)])
+    return {"index": index, "ends_a": ends_a, "ends_b": ends_b, "conductance": conductance,
+            "fixed": fixed, "level": level, "tile_nodes": tile_nodes, "currents": currents}
+
+
+def conjugate_gradients(network, rhs, deck_path):
+    """Voltage of every node as an offset from the sources' level, by
+    conjugate gradients with a diagonal preconditioner."""
+    ends_a, ends_b, conductance = network["ends_a"], network["ends_b"], network["conductance"]
+    size = len(network["index"])
+    free = ~network["fixed"]
     diagonal = np.bincount(ends_a, conductance, size) + np.bincount(ends_b, conductance, size)
     if np.any(diagonal[free] <= 0):
         raise InputError(f"{deck_path}: node without a resistor")
@@ -185,7 +252,7 @@ def solve(deck_path):
         result -= np.bincount(ends_b, conductance * vector[ends_a], size)
         return np.where(free, result, 0.0)
 
-    rhs = np.where(free, injected, 0.0)
+    rhs = np.where(free, rhs, 0.0)
     inverse = np.where(free, 1.0 / diagonal, 0.0)
     offset = np.zeros(size)
     residual = rhs.copy()
@@ -205,78 +272,105 @@ def solve(deck_path):
         product = next_product
     else:
         raise InputError(f"{deck_path}: no solution after {MAX_ITERATIONS} iterations")
-    return index, ends_a, ends_b, offset, level, iteration + 1
+    return offset, iteration + 1
 
 
-def solve_net(job):
-    top_ir, net_name, dbu, boxes = job
-    deck = top_ir / f"{net_name}.sp"
-    index, ends_a, ends_b, offset, level, iterations = solve(deck)
-
-    # Agreement with the analysis tool at every cell pin it reports
-    _, rows = read_csv(top_ir / f"{net_name}.voltage.csv", VOLTAGE_HEADER)
+def agreement(network, offset, top_ir, net_name, dbu):
+    """Pins found and largest difference from the analysis tool's voltages,
+    which hold the top's cells alone."""
+    path, rows = read_csv(top_ir / f"{net_name}.voltage.csv", VOLTAGE_HEADER)
+    index, level = network["index"], network["level"]
     worst = 0.0
     matched = 0
     for line_number, fields in rows:
-        x = round(number(fields[3], deck, line_number) * dbu)
-        y = round(number(fields[4], deck, line_number) * dbu)
+        x = round(number(fields[3], path, line_number) * dbu)
+        y = round(number(fields[4], path, line_number) * dbu)
         position = index.get(f"Node_{fields[2]}_{x}_{y}")
         if position is None:
             continue
         matched += 1
-        worst = max(worst, abs(level + offset[position] - number(fields[5], deck, line_number)))
+        worst = max(worst, abs(level + offset[position] - number(fields[5], path, line_number)))
     if matched < len(rows) // 2:
-        raise InputError(f"{deck}: only {matched} of {len(rows)} pins found in the deck")
+        raise InputError(f"{path}: only {matched} of {len(rows)} pins found in the deck")
     if worst > AGREEMENT_V:
-        raise InputError(f"{deck}: solution differs from the tool's by {worst * 1e6:.1f} uV")
+        raise InputError(f"{top_ir / net_name}.sp: solution differs from the tool's by {worst * 1e6:.1f} uV")
+    return matched, worst
 
-    # M6 nodes under an M7 via, over each copy
-    names = list(index)
+
+def solve_part(job):
+    top_ir, net_name, part, dbu, volts, tiles, middles = job
+    deck = top_ir / f"{net_name}.sp"
+    network = build_network(deck, middles[net_name], tiles, volts, part == "total")
+    offset, iterations = conjugate_gradients(network, network["currents"], deck)
+    if part == "check":
+        return net_name, part, None, iterations, agreement(network, offset, top_ir, net_name, dbu)
+    return net_name, part, offset, iterations, None
+
+
+def crossings_over(network, drop, tiles, dbu):
+    """M6 nodes under an M7 via over each copy, with their drops."""
+    names = list(network["index"])
     crossings = []
-    for a, b in zip(ends_a.tolist(), ends_b.tolist()):
+    for a, b in zip(network["ends_a"].tolist(), network["ends_b"].tolist()):
+        if names[a].startswith("Tile_") or names[b].startswith("Tile_"):
+            continue
         layers = (names[a].split("_")[1], names[b].split("_")[1])
         if sorted(layers) != ["M6", "M7"]:
             continue
         lower = a if layers[0] == "M6" else b
         _, x, y = NODE.match(names[lower]).groups()
         x, y = int(x) / dbu, int(y) / dbu
-        for instance, (x0, y0, x1, y1) in boxes.items():
+        for instance, tile in tiles.items():
+            x0, y0, x1, y1 = tile["box"]
             if x0 <= x <= x1 and y0 <= y <= y1:
-                crossings.append((instance, x, y, abs(offset[lower]) * 1000))
-    return net_name, crossings, iterations, matched, worst
-
-
-def read_tiles(top_ir):
-    path, rows = read_csv(top_ir / "tiles.csv",
-                          "instance,orient,x0_um,y0_um,x1_um,y1_um,power_mw,vdd_drop_mv,vss_drop_mv")
-    tiles = {}
-    for line_number, fields in rows:
-        if fields[1] != "R0":
-            raise InputError(f"{path}:{line_number}: orientation {fields[1]} is not handled")
-        values = [number(text, path, line_number) for text in fields[2:]]
-        tiles[fields[0]] = {"box": tuple(values[0:4]), "power_mw": values[4],
-                            "VDD": values[5], "VSS": values[6]}
-    return tiles
+                crossings.append((instance, x, y, drop[lower]))
+    return crossings
 
 
 def command_solve(top_ir):
     figures_path = top_ir / "ibis_top.ir"
-    dbu = figure(read_figures(figures_path), "dbu", figures_path)
+    figures = read_figures(figures_path)
+    dbu = figure(figures, "dbu", figures_path)
+    volts = figure(figures, "supply_volts", figures_path)
     tiles = read_tiles(top_ir)
-    boxes = {name: tile["box"] for name, tile in tiles.items()}
-    jobs = [(top_ir, net_name, dbu, boxes) for net_name in NETS]
+    middles = read_pin_middles(top_ir, tiles)
+    jobs = [(top_ir, net_name, part, dbu, volts, tiles, middles) for net_name in NETS for part in PARTS]
     with multiprocessing.Pool(len(jobs)) as pool:
-        results = pool.map(solve_net, jobs)
-    for net_name, crossings, iterations, matched, worst in results:
+        results = pool.map(solve_part, jobs)
+    solved = {(net_name, part): (offset, iterations, checked)
+              for net_name, part, offset, iterations, checked in results}
+
+    rows = []
+    for net_name in NETS:
+        deck = top_ir / f"{net_name}.sp"
+        network = build_network(deck, middles[net_name], tiles, volts)
+        drop = np.abs(solved[(net_name, "total")][0]) * 1000
+
+        crossings = crossings_over(network, drop, tiles, dbu)
         found = {instance for instance, *_ in crossings}
         if found != set(tiles):
             raise InputError(f"{net_name}: no M6/M7 crossing over {sorted(set(tiles) - found)}")
         with open(top_ir / f"{net_name}.crossings.csv", "w") as target:
             target.write("instance,x_um,y_um,drop_mv\n")
-            for instance, x, y, drop in crossings:
-                target.write(f"{instance},{x:.3f},{y:.3f},{drop:.5f}\n")
-        print(f"{net_name}: {iterations} iterations, {matched} cell pins within "
-              f"{worst * 1e6:.2f} uV of the tool, {len(crossings)} crossing nodes")
+            for instance, x, y, value in crossings:
+                target.write(f"{instance},{x:.3f},{y:.3f},{value:.5f}\n")
+
+        for name, position in network["tile_nodes"].items():
+            rows.append((name, net_name, drop[position]))
+        worst = int(drop.argmax())
+        matched, agreed = solved[(net_name, "check")][2]
+        print(f"{net_name}: {solved[(net_name, 'check')][1]} and {solved[(net_name, 'total')][1]} iterations, "
+              f"{matched} cell pins within {agreed * 1e6:.2f} uV of the tool, {len(crossings)} crossing nodes")
+        print(f"{net_name}: worst drop {drop[worst]:.3f} mV ({100 * drop[worst] / 1000 / volts:.3f}%) "
+              f"at {list(network['index'])[worst]}")
+
+    with open(top_ir / "tile_drops.csv", "w") as target:
+        target.write("instance,net,drop_mv\n")
+        for row in sorted(rows):
+            target.write("{},{},{:.4f}\n".format(*row))
+    print(f"{'instance':<10}{'net':<5}{'drop mV':>9}")
+    for row in sorted(rows, key=lambda row: (row[1], row[0])):
+        print("{:<10}{:<5}{:>9.3f}".format(*row))
 
 
 # ----------------------------------------------------------------------------
@@ -337,6 +431,19 @@ def read_tile_pins(tile_ir, net_name, level):
                        for line_number, fields in rows])
     values[:, 2] = np.abs(values[:, 2] - level) * 1000
     return values
+
+
+def read_tile_drops(top_ir, tiles):
+    """Drop at each tile's node, by net, into the tiles' entries."""
+    path, rows = read_csv(top_ir / "tile_drops.csv", "instance,net,drop_mv")
+    for line_number, fields in rows:
+        if fields[0] not in tiles or fields[1] not in NETS:
+            raise InputError(f"{path}:{line_number}: unknown tile {fields[0]}/{fields[1]}")
+        tiles[fields[0]][fields[1]] = number(fields[2], path, line_number)
+    for name, tile in tiles.items():
+        for net_name in NETS:
+            if net_name not in tile:
+                raise InputError(f"{path}: no {net_name} drop of {name}")
 
 
 def read_clock_cells(tile_ir):
@@ -472,6 +579,7 @@ def command_check(tile_ir, top_ir, out_dir):
     tile_figures_path = tile_ir / "ibis_tile.ir"
     volts = figure(read_figures(tile_figures_path), "supply_volts", tile_figures_path)
     tiles = read_tiles(top_ir)
+    read_tile_drops(top_ir, tiles)
     clock_names, clock_values = read_clock_cells(tile_ir)
     pins = {"VDD": read_tile_pins(tile_ir, "VDD", volts), "VSS": read_tile_pins(tile_ir, "VSS", 0.0)}
     crossings = {net_name: read_crossings(top_ir, net_name, tiles) for net_name in NETS}

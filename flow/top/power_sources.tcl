@@ -3,7 +3,10 @@
 # ============================================================================
 
 # Each bump pad is taken as a square of pad_size, so every M9 strap of the
-# pad's net under it gets feed points at feed_step along the pad.
+# pad's net under it gets feed points at feed_step along the pad. Sign-off
+# feeds the net over a box of the strap's width and feed_step in length at
+# each point, kept within the strap, and the drop analysis takes the same
+# boxes.
 
 source flow/top/settings.tcl
 
@@ -42,7 +45,7 @@ set half   [expr {$pad_size / 2}]
 
 foreach net_name {VDD VSS} {
   set points($net_name) {}
-  set pads($net_name)   {}
+  set boxes($net_name)  {}
 }
 
 for {set i 0} {$bump_offset + $bump_pitch * $i + $half <= $die_w} {incr i} {
@@ -50,7 +53,6 @@ for {set i 0} {$bump_offset + $bump_pitch * $i + $half <= $die_w} {incr i} {
     set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
     set cx [expr {$bump_offset + $bump_pitch * $i}]
     set cy [expr {$bump_offset + $bump_pitch * $j}]
-    lappend pads($net_name) [list $cx $cy]
     set found 0
     foreach strap $straps($net_name) {
       lassign $strap x1 y1 x2 y2
@@ -63,6 +65,8 @@ for {set i 0} {$bump_offset + $bump_pitch * $i + $half <= $die_w} {incr i} {
       for {set y [expr {$cy - $half + $feed_step / 2}]} {$y < $cy + $half} {set y [expr {$y + $feed_step}]} {
         if {$y > $y1 && $y < $y2} {
           lappend points($net_name) [list $x $y]
+          set low [expr {min(max($y - $feed_step / 2, $y1), $y2 - $feed_step)}]
+          lappend boxes($net_name) [list $x1 $low $x2 [expr {$low + $feed_step}]]
           incr found
         }
       }
@@ -90,11 +94,12 @@ foreach net_name {VDD VSS} {
 }
 close $toml
 
-foreach {net_name level} [list VDD $supply_volts VSS 0.0] {
-  set vsrc [open $out_dir/$net_name.vsrc w]
-  foreach pad $pads($net_name) {
-    puts $vsrc [format "%.3f,%.3f,%.3f,%.3f" {*}$pad $pad_size $level]
+foreach net_name {VDD VSS} {
+  set feeds [open $out_dir/$net_name.feeds.csv w]
+  puts $feeds "layer,x0_um,y0_um,x1_um,y1_um"
+  foreach box $boxes($net_name) {
+    puts $feeds [format "M9,%.3f,%.3f,%.3f,%.3f" {*}$box]
   }
-  close $vsrc
-  puts "$net_name: [llength $pads($net_name)] pads, [llength $points($net_name)] feed points"
+  close $feeds
+  puts "$net_name: [llength $points($net_name)] feed points"
 }
