@@ -54,8 +54,18 @@ $(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/ibis_top.def $(TOP_TILE_LIBS) FO
 $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/ibis_top.def FORCE
 	@$(call stamp,$< $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/clock.tcl $(BUILD)/ibis_tile/finish/ibis_tile.summary flow/top/route.tcl)
 
-$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/ibis_top.def $(TOP_BUILD)/route/ibis_top.rcx.spef FORCE
+$(TOP_BUILD)/eco/setup/inputs.sha: $(TOP_BUILD)/route/ibis_top.def $(TOP_BUILD)/route/ibis_top.rcx.spef FORCE
 	@$(call stamp,$< $(TOP_BUILD)/route/ibis_top.rcx.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl)
+
+$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/eco/setup/ibis_top.def $(TOP_BUILD)/eco/setup/ibis_top.rcx.spef FORCE
+	@$(call stamp,$< $(TOP_BUILD)/eco/setup/ibis_top.rcx.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl)
+
+# The ECO repairs setup in a session at SS, then hold in one at FF.
+$(TOP_BUILD)/eco/setup/ibis_top.def: $(TOP_BUILD)/eco/setup/inputs.sha
+	$(call layout,flow/top/eco.tcl,$(@D)/eco.log,ECO_CORNER=SS)
+
+$(TOP_BUILD)/eco/ibis_top.def: $(TOP_BUILD)/eco/inputs.sha
+	$(call layout,flow/top/eco.tcl,$(@D)/eco.log,ECO_CORNER=FF)
 
 $(TOP_BUILD)/finish/inputs.sha: $(TOP_BUILD)/eco/ibis_top.def $(TOP_BUILD)/eco/ibis_top.rcx.spef FORCE
 	@$(call stamp,$< $(TOP_BUILD)/eco/ibis_top.rcx.spef $(TOP_SDC) $(TOP_SETTINGS) $(TILE_SUMMARY) flow/top/clock.tcl $(BUILD)/ibis_tile/finish/ibis_tile.summary flow/top/finish.tcl)

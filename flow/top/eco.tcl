@@ -7,10 +7,21 @@ source flow/top/settings.tcl
 source flow/tile/summary.tcl
 set_thread_count $threads
 
-read_db $build_dir/route/$design.odb
-read_signoff_corners
-read_liberty -corner SS $tile_lib_ss
-read_liberty -corner FF $tile_lib_ff
+# Each corner has a session of its own, setup at SS and then hold at FF, as
+# in sign-off, since with both loaded the SDC's port reference falls on
+# another register and the cluster ports read up to 18 ps better.
+set corner $::env(ECO_CORNER)
+if {$corner eq "SS"} {
+  set from_dir $build_dir/route
+  set eco_dir  $build_dir/eco/setup
+} else {
+  set from_dir $build_dir/eco/setup
+  set eco_dir  $build_dir/eco
+}
+
+read_db $from_dir/$design.odb
+read_corner_libraries $corner
+read_liberty [dict get [list SS $tile_lib_ss FF $tile_lib_ff] $corner]
 set ::SIGNOFF_MODE $timing_mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -20,8 +31,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-file mkdir $build_dir/eco
-set report $build_dir/eco/$design
+file mkdir $eco_dir
+set report $eco_dir/$design
 set route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
 
 # ----------------------------------------------------------------------------
@@ -31,14 +42,13 @@ set route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $rou
 # The router reads the trunk's via chains faster than the kit's extraction,
 # by up to 20 ps of skew between leaves at FF, so this repair works on the
 # kit's parasitics. The SDC picks its port reference from them again.
-read_spef $build_dir/route/$design.rcx.spef
+read_spef $from_dir/$design.rcx.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-set before_setup [worst_slack -max -scene SS]
-set before_hold  [worst_slack -min -scene FF]
-report_checks -path_delay min -scene FF -group_path_count 20 -digits 1 > $report.hold_before.rpt
-puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at FF" $before_setup $before_hold]
+set before_setup [worst_slack -max]
+set before_hold  [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps at %s" $before_setup $before_hold $corner]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -65,22 +75,24 @@ global_route -start_incremental
 # touches only the paths it mends. Repair's own hold pass padded hundreds of
 # cluster outputs that met hold narrowly, at a cost in setup, so each
 # register input that misses hold gets delay cells of its own instead.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_cell_moves
-
 set padded 0
-for {set round 0} {$round < $eco_hold_rounds} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -scene FF -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    lappend pins [get_full_name $pin]
-  }
-  if {[llength $pins] == 0} break
-  foreach pin $pins {
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    insert_buffer -buffer_cell $eco_hold_cell -net $net -load_pins [list $pin]
-    incr padded
+if {$corner eq "SS"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_cell_moves
+} else {
+  for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      lappend pins [get_full_name $pin]
+    }
+    if {[llength $pins] == 0} break
+    foreach pin $pins {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      insert_buffer -buffer_cell $eco_hold_cell -net $net -load_pins [list $pin]
+      incr padded
+    }
   }
 }
 puts "eco: $padded delay cells at register inputs that missed hold"
@@ -114,9 +126,9 @@ if {[file exists $report.drc.rpt]} {
 # Save
 # ----------------------------------------------------------------------------
 
-write_db  $build_dir/eco/$design.odb
-write_def $build_dir/eco/$design.def
-write_verilog $build_dir/eco/$design.v
+write_db  $eco_dir/$design.odb
+write_def $eco_dir/$design.def
+write_verilog $eco_dir/$design.v
 
 write_summary $report.summary [list \
   before_wns_ps      [format %.1f $before_setup] \

@@ -224,12 +224,11 @@ set routed_setup_margin 20
 # ----------------------------------------------------------------------------
 
 # Last repair on the kit's extraction of the routed top, which the flat and
-# sign-off timing read as well. The setup margin covers the port reference
-# of the two-corner session, as in the stages before.
+# sign-off timing read as well, one corner a session
 set eco_hold_margin  3
 set eco_hold_rounds  4
 set eco_hold_cell    BUFx2_ASAP7_75t_L
-set eco_setup_margin 20
+set eco_setup_margin 3
 
 # ----------------------------------------------------------------------------
 # Finish
