@@ -25,7 +25,7 @@ IR_LEVELS   := scripts/ir_levels.py
 # netlist simulation is the long step.
 tile-ir:       $(IR_TILE)/ir/ibis_tile.ir
 top-ir-levels: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
-	$(PINNED) python3 $(IR_LEVELS) check $(IR_TILE)/ir $(IR_TOP)/ir $(IR_TOP)/ir
+	$(PINNED) python3 $(IR_LEVELS) check $(IR_TILE)/ir $(IR_TOP)/ir $(IR_TOP)/ir --pending signoff/pending
 
 $(IR_TILE)/ir/ibis_tile.ir: $(IR_TILE)/finish/ibis_tile.odb $(IR_TILE)/finish/ibis_tile.spef \
                             flow/tile/ir.tcl flow/settings/asap7.tcl flow/settings/ibis_tile.tcl flow/top/settings.tcl

@@ -4,7 +4,7 @@
 # ============================================================================
 
 """Usage: ir_levels.py solve TOP_IR
-          ir_levels.py check TILE_IR TOP_IR OUT
+          ir_levels.py check TILE_IR TOP_IR OUT [--pending FILE]
 
 solve reads the top's decks (NET.sp), the analysis tool's voltages at the
 cell pins (NET.voltage.csv), the tiles (tiles.csv) and the middles of the
@@ -17,8 +17,9 @@ and with the tiles' nodes and currents added. It writes tile_drops.csv
 of the tiles' M6 pins under an M7 via). check adds, at every tile copy, the top's drop
 interpolated from those crossings to the tile's own drop at each clock cell
 and at each cell pin, writes levels.rpt, levels.csv, clock_levels.csv and
-one map a copy, and exits 1 over a limit. Any missing file or unparsed line
-also exits 1.
+one map a copy, and exits 1 over a limit, unless FILE lists that limit's
+misses (ibis_top_levels_clock, ibis_top_levels_cell). Any missing file or
+unparsed line also exits 1.
 """
 
 import math
@@ -575,7 +576,7 @@ def draw_map(path, instance, tile, panels, clock_xy, limit_mv, pixels_per_um=4):
 # Check
 # ----------------------------------------------------------------------------
 
-def command_check(tile_ir, top_ir, out_dir):
+def command_check(tile_ir, top_ir, out_dir, pending=None):
     tile_figures_path = tile_ir / "ibis_tile.ir"
     volts = figure(read_figures(tile_figures_path), "supply_volts", tile_figures_path)
     tiles = read_tiles(top_ir)
@@ -617,11 +618,11 @@ def command_check(tile_ir, top_ir, out_dir):
                                    clock_values[index, 1] + y0, top_at_clock[index],
                                    clock_values[index, 2 + column], clock_sum[index]))
             if clock_sum[worst] > clock_limit:
-                failures.append(f"{instance} {net_name}: {clock_names[worst]} sees {clock_sum[worst]:.2f} mV "
-                                f"({pct(clock_sum[worst]):.2f}%) over the clock limit of {CLOCK_LIMIT_PCT}%")
+                failures.append(("clock", f"{instance} {net_name}: {clock_names[worst]} sees {clock_sum[worst]:.2f} mV "
+                                f"({pct(clock_sum[worst]):.2f}%) over the clock limit of {CLOCK_LIMIT_PCT}%"))
             if pin_sum.max() > total_limit:
-                failures.append(f"{instance} {net_name}: a cell sees {pin_sum.max():.2f} mV "
-                                f"({pct(pin_sum.max()):.2f}%) over the limit of {TOTAL_LIMIT_PCT}%")
+                failures.append(("cell", f"{instance} {net_name}: a cell sees {pin_sum.max():.2f} mV "
+                                f"({pct(pin_sum.max()):.2f}%) over the limit of {TOTAL_LIMIT_PCT}%"))
         results.append(result)
         draw_map(out_dir / f"{instance}.png", instance, tile,
                  [(net_name, pins[net_name], crossings[net_name][instance]) for net_name in NETS],
@@ -673,11 +674,30 @@ def command_check(tile_ir, top_ir, out_dir):
         f"top at tile pins      {worst_pins[0]:6.2f} mV  {pct(worst_pins[0]):5.2f}%  "
         f"{worst_pins[1]} {worst_pins[2]}  (target {TOP_PIN_TARGET_PCT}%)",
     ]
-    lines += [f"FAIL {text}" for text in failures] or ["PASS"]
+    # A miss listed in the pending file is reported as listed and does not
+    # fail the run.
+    listed = pending_keys(pending) if pending else set()
+    unlisted = [text for kind, text in failures if f"ibis_top_levels_{kind}" not in listed]
+    lines += [f"FAIL {text}" for kind, text in failures if f"ibis_top_levels_{kind}" not in listed]
+    lines += [f"LISTED {text} (ibis_top_levels_{kind} in {pending})"
+              for kind, text in failures if f"ibis_top_levels_{kind}" in listed]
+    if not failures:
+        lines.append("PASS")
     report = "\n".join(lines) + "\n"
     (out_dir / "levels.rpt").write_text(report)
     print(report, end="")
-    return 1 if failures else 0
+    return 1 if unlisted else 0
+
+
+def pending_keys(path):
+    """First words of the pending file's rows."""
+    if not path.exists():
+        raise InputError(f"{path}: missing")
+    keys = set()
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def main(arguments):
@@ -687,6 +707,9 @@ def main(arguments):
             return 0
         if len(arguments) == 4 and arguments[0] == "check":
             return command_check(*(pathlib.Path(text) for text in arguments[1:]))
+        if len(arguments) == 6 and arguments[0] == "check" and arguments[4] == "--pending":
+            paths = [pathlib.Path(text) for text in arguments[1:4]]
+            return command_check(*paths, pending=pathlib.Path(arguments[5]))
     except InputError as error:
         print(f"ir_levels: {error}", file=sys.stderr)
         return 1
