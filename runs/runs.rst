@@ -43,6 +43,11 @@ T8     ad6f02b*  top on R7, routed balance      finish      +6.4      0         
 T9     f9a243e*  top on R7, head sizing         finish      +2.4      0         +5.4        5      0            10,857, 91,410 cells
 T10    500b0be*  top on R7, test_mode repair    finish      -15.1     -894      +5.3        5      0            10,930, 91,294 cells
 T11    8d46bb5   top on R7, columns, M7 pairs   finish      +5.1      0         +7.6        5      0            10,654, 81,453 cells
+T12    ab9fc72   top, tiles' M7 down the spine  route       -25.9     -2,087    -4.3        7      308          10,979, 90,364 cells
+T14    ab9fc72   top, spine pairs kept, joined  route       +22.7     0         +5.0        2      532          
+T15    ab9fc72   top, sets 0.5 um apart, ECO    finish      -6.8      -17.2     +3.7        3      0            11,030, 91,200 cells
+T16    e717887   top, ECO margin 20 ps          finish      -2.1      -6.5      +3.3        3      0            11,030, 91,200 cells
+T17    6edc911   top, ECO a corner a session    finish      +1.2      0         +4.0        3      0            11,030, 91,200 cells
 =====  ========  =============================  ==========  ========  ========  ==========  =====  ===========  ==========================
 
 The overflow of P5 is a trial global route at the kit's layer derating, run
@@ -54,7 +59,12 @@ of the finish stage's one-corner mode reports; T7 to T8 give the two-corner
 session's. T7 and T7b were built while the trunk was written, from the
 scripts of the commit named and uncommitted edits. T10 is the build of the CI
 run of its commit, which T9's scripts and the test_mode repair make; the
-same scripts at 3 threads gave the same cells and slack.
+same scripts at 3 threads gave the same cells and slack. T12 to T15 were
+built from the scripts of the commit named while its grid was being drawn:
+T12 carried the tiles' M7 straps down into the spine, and T14 joined the
+spine's and the tiles' straps end to end, which the router counted as 524
+shapes that are not rectangles. From T15 on the slack is that of the kit's
+extraction, and T17 is the build of the CI run of its commit.
 
 The function runs are given in the following table.
 
@@ -147,6 +157,31 @@ G13    8d46bb5   sign-off power, ir, levels and goals, top T11    power 529.8 mW
 I8     8d46bb5   sign-off power and ir on a trial of T11 with     VDD 1.45%, VSS 2.32%; the flow read setup
                  M7 straps 1.2 um wide (not committed)            -2.1 ps at SS, hold +4.9 ps at FF and 23
                                                                   tracks of global-route overflow, against 5
+I10    ab9fc72   grid trials, OpenROAD solve of sign-off's        T11 14.20 and 16.26 mV at the worst tile;
+                 model with the tiles alone at 49.3 mW            committed grid 10.08 and 10.69 mV (1.44%
+                                                                  and 1.53%); the table of r6 lists each
+G14    e717887   whole sign-off run, tile, with --record          SIGNOFF PASS, 27 checks, same figures as G11
+G15    e717887   whole sign-off run, top T16, with --record       drc, lvs, electrical, crossings, equiv and
+                                                                  12 more pass; setup +20.9 ps at SS, hold
+                                                                  +3.7 ps at FF; slack failed only on its
+                                                                  stale pending row; routing read 38 markers
+                                                                  in its first of 11 strips; killed for
+                                                                  memory after about 130 minutes, before
+                                                                  routing, ir, clocks, sdc, constrained,
+                                                                  exceptions and record reported
+F7     6edc911   flat timing on R7 and T17 (CI run)               setup +5.0 ps in func and capture, +181.6
+                                                                  ps in shift; hold +1.3 ps in every mode
+V6     6edc911   chain files, scan shift, scan input proof,       all pass, and each fails on its planted fault
+                 reset runs and equivalence on R7 and T17 (CI)
+I9     6edc911   IR of both levels on R7 and T17, project's       top at the tiles' pins 1.64% (u_tile_5 VDD),
+                 script at the virus window's power (CI)          worst clock cell 2.06%, worst cell 2.15%
+G16    e5eaffe   sign-off slack, electrical, power and ir, top    slack: setup +19.9 ps at SS, hold +4.5 ps at
+                 T17                                              FF in every mode, failing only on the stale
+                                                                  pending row; electrical and power pass; ir
+                                                                  stopped, since the clone held no tile run and
+                                                                  the tiles counted at their Liberty power
+G18    ca1129b   sign-off power and ir, top T17, tiles at 49.3    had not reported when recorded
+                 mW from the tile's run
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -160,3 +195,5 @@ I8     8d46bb5   sign-off power and ir on a trial of T11 with     VDD 1.45%, VSS
   F3, I2, I3, V2, V3, G5, G6)
 - `The top's clock trunk <r4_top_clock.rst>`_ (R7, T7 to T10, F4, F5, G7, G8, G9)
 - `Cluster columns and the top's M7 grid <r5_top_grid.rst>`_ (T11, F6, I7, G10 to G13, I8)
+- `Kit extraction, top ECO and tile M7 straps <r6_eco_grid.rst>`_ (T12 to T17, I9, I10, G14 to G16,
+  F7, V6)

@@ -23,77 +23,75 @@ The RTL is **frozen** at commit `ab636dc`. Both levels are routed with no
 router violation, filled, streamed to GDS (the tile's GDS merged into the
 top's) and proved equal to their RTL.
 
-The tile is **signed off**: its whole sign-off run (G11) ends in SIGNOFF
-PASS with the locked limits, setup +2.3 ps at SS and hold +7.1 ps at FF in
-every mode, and a static drop of 0.75% at 49.3 mW.
+The tile is **signed off**: its whole sign-off run G14, on the same layout as
+G11, ends in SIGNOFF PASS with the locked limits, setup +2.3 ps at SS and
+hold +7.1 ps at FF in every mode, and a static drop of 0.75% at 49.3 mW.
 
-The top is **not signed off**. Its own clock trunk
-([runs/r4_top_clock.rst](runs/r4_top_clock.rst)) puts the tiles' registers
-and the top's 466 and 471 ps down the tree at SS and 310 and 315 ps at FF
-(run T11). With the placement guides kept off the tiles' cluster columns,
-repair margins for the two-corner port reference and an M7 grid with a pair
-over the middle of every tile ([runs/r5_top_grid.rst](runs/r5_top_grid.rst)),
-the flow's one-corner reports read setup +5.1 ps at SS and hold +7.6 ps at
-FF in every mode, and flat timing across both levels reads setup +4.0 ps and
-hold +7.6 ps (run F6). What stays open:
+The top is **not signed off**. Its layout now goes through an ECO stage that
+works on the kit's extraction in OpenROAD, the extractor that sign-off uses,
+one corner a session, and its M7 over the tiles puts a VDD strap on each
+tile's middle with four VSS straps beside it
+([runs/r6_eco_grid.rst](runs/r6_eco_grid.rst)). The whole sign-off run G15
+of that layout (build T16, commit `e717887`) passes lock, size, design,
+structure, equiv, bench, coverage, rtl, gatesim, placement, mutants,
+crossings, drc, lvs, parasitics, electrical, corners and power, and its
+timing has setup +20.9 ps at SS and hold +3.7 ps at FF in every mode. Its
+slack check failed only because the pending list still held a row for it.
+The run was killed for memory after about 130 minutes, before its routing,
+ir, clocks, sdc, constrained, exceptions and record checks reported, so it
+has no verdict. What stays open:
 
-- Hold at the top: sign-off reads -18.9 ps at FF (-3.7 ps at TT) on 11
-  endpoints from the last west closing-link stage to the first east stage
-  (run G12). Those stages now stand 70 um apart either side of the ordering
-  point, and sign-off's extraction puts 89 ps of skew between the trunk's
-  leaves 3 and 4 there, where the flow's own reads 67 ps and the path +7.9
-  ps. Setup reads -1.2 ps at SS on 4 cluster inputs into `u_tile_6`. In the
-  same run size, structure, equiv, rtl, placement, crossings, grid, macros,
-  parasitics, electrical and corners passed; routing, clocks, sdc,
-  constrained and exceptions had not reported when these figures were taken
-  ([runs/g12_top_signoff.txt](runs/g12_top_signoff.txt)).
-- Static drop at the top: sign-off reads 2.04% on VDD and 2.35% on VSS
-  against 1.6%, with each tile at its own run's 49.3 mW (run G13). The M7
-  pair over each tile's middle takes up the current that sign-off draws
-  there, and the rest of the drop builds up in M7 to M9 on the way to the
-  bumps, most at the tiles farthest from a bump of their net (`u_tile_1`,
-  almost under a VDD bump, reads 1.21% on VDD). On the earlier grid the drop was 3.38% and 3.28% with the
-  tiles at 41.9 mW (run I5). A trial with M7 straps 1.2 um wide in place
-  of 0.544 um read 1.45% on VDD but 2.32% on VSS (run I8), at the cost of
-  2.1 ps of setup in the flow, and is not committed: VSS has a cause of its
-  own that is not yet found. The project's IR script reads 1.04% and 1.09%
-  (run I7) because it does not yet draw the tiles' current as sign-off
-  does, so its per-instance and clock-buffer figures are not sign-off's.
-- No whole sign-off run of the top has been made on this build: DRC and
-  LVS of the top were last run on T9 (G8), and the release of the hand-off
-  (`make signoff`, `make handoff`) waits for both levels to pass.
+- Routing: sign-off's routing check reads each 125 um strip of the top with
+  OpenROAD's design rule engine and takes about 20 minutes a strip, so the
+  whole run does not end within a working session. Its first strip read 38
+  markers (end-of-line keep-out and spacing on M3 to M6) where the router's
+  own check reads none. The same check found 30 on T11 (G12).
+- Static drop at the top: no sign-off ir check has reported on the new grid.
+  An OpenROAD solve of sign-off's model on the grid stage, with the tiles
+  alone at 49.3 mW, reads 1.44% on VDD and 1.53% on VSS at the worst tile
+  (run I10), against 2.03% and 2.32% on T11, whose sign-off figures were
+  2.04% and 2.35% (G13). The row `ibis_top:ir` stays in
+  [signoff/pending](signoff/pending) until sign-off reads it.
+- The project's check of both levels' drop at the tiles' clock cells reads
+  2.06% against 1.6% at the virus window's power, which is 12% above the
+  power that sign-off takes (see `ibis_top_levels_clock` in
+  [signoff/pending](signoff/pending)); the worst cell of any kind reads 2.15%
+  against 2.4%.
+- The final build T17 (the CI build of commit `6edc911`) differs from T16
+  only in the ECO's setup step. Its sign-off runs G16 and G18 read setup
+  +19.9 ps at SS and hold +4.5 ps at FF in every mode, with electrical and
+  power passing; the slack check again failed only on the stale pending row.
 
-The figures come from the build of commit `8d46bb5` (tile unchanged since
-commit `1aaf35f`), as each row names. Earlier rows of the run register name
-commits marked * that were never merged to main; their content is on main
-from commit `1aaf35f` on. Each run is listed in
-[runs/runs.rst](runs/runs.rst).
+The figures come from T16 and T17 and the tile unchanged since commit
+`1aaf35f`, as each row names. Earlier rows of the run register name commits
+marked * that were never merged to main; their content is on main from
+commit `1aaf35f` on. Each run is listed in [runs/runs.rst](runs/runs.rst).
 
 The targets and the measured results are given in the following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +2.3 ps at sign-off in func and capture; the flow's one-corner reports read -2.2 ps | G11, R7 |
-| Hold at FF, tile | closed | +7.1 ps at sign-off in every mode | G11 |
-| Setup at SS, top | 714 ps | -1.2 ps at sign-off on 4 cluster inputs in func and capture; +5.1 ps by the flow's one-corner reports | G12, T11 |
-| Hold at FF, top | closed | -18.9 ps at sign-off on 11 link-stage endpoints in every mode; +7.6 ps by the flow | G12, T11 |
-| Clock balance | levels within 10 ps at SS and FF | 4.7 ps at SS and 5.2 ps at FF, 466 ps deep at SS | T11 |
-| Flat timing | 714 ps, both levels at once | setup +4.0 ps in func and capture, +189.5 ps in shift; hold +7.6 ps in every mode | F6 |
+| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +2.3 ps at sign-off in func and capture; the flow's one-corner reports read -2.2 ps | G14, R7 |
+| Hold at FF, tile | closed | +7.1 ps at sign-off in every mode | G14 |
+| Setup at SS, top | 714 ps | +20.9 ps at sign-off in func and capture on T16; the flow's one-corner reports read +1.2 ps on T17 | G15, T17 |
+| Hold at FF, top | closed | +3.7 ps at sign-off in every mode on T16; +4.0 ps by the flow on T17 | G15, T17 |
+| Clock balance | levels within 10 ps at SS and FF | 5.1 ps at SS and 5.3 ps at FF on the kit's extraction, 494 ps deep at SS; the leaves spread over 23 ps | T17 |
+| Flat timing | 714 ps, both levels at once | setup +5.0 ps in func and capture, +181.6 ps in shift; hold +1.3 ps in every mode | F7 |
 | Tile size | about 39,000 cells | 38,505 synthesized, 48,019 placed | G11 |
-| Top's own size | about 28,000 cells | 32,664 synthesized, 81,453 placed with buffers and taps | T11 |
-| SLVT share | at most 32% at each level | tile 9.6%, top 14.6% | T11 |
+| Top's own size | about 28,000 cells | 32,664 synthesized, 91,200 placed with buffers and taps | T17 |
+| SLVT share | at most 32% at each level | tile 9.6%, top 14.9% | T17 |
 | Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 156.2 x 64.0 um (9,996.6 um2), 72.3% after routing | G11 |
 | Die | tiles in a row, channels at most 10 um | 1,347.7 x 150.7 um, 9.67 um channels | T11 |
 | Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | G11, G8 |
 | Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G11, G8 |
 | Virus power | every slot full, alternating data | tile 49.3 mW at sign-off; 55.2 mW over its virus window, top 618.9 mW with the tiles, at TT | G11, P6 |
-| Static IR, tile | 0.8% | 0.75% at sign-off | G11 |
-| Static IR, top | 1.6% (grid target 1.1%) | 2.04% on VDD and 2.35% on VSS at sign-off with the tiles at 49.3 mW; the project's script reads 1.04% and 1.09% | G13, I7 |
-| IR at clock buffers | 1.6% for both levels | 1.29% by the project's script, which does not yet model the tiles' current as sign-off does | I7 |
-| Equivalence | routed netlist equal to RTL | proved at both levels | V5 |
-| Router violations | none | 0 at both levels | R7, T11 |
-| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | V5 |
-| DRC, LVS | clean | tile clean (G11); the top's DRC and LVS were last run on T9 (G8), clean, and not on T11 | G11, G8 |
+| Static IR, tile | 0.8% | 0.75% at sign-off | G14 |
+| Static IR, top | 1.6% (grid target 1.1%) | 1.44% on VDD and 1.53% on VSS at the worst tile by an OpenROAD solve of sign-off's model; sign-off has not read the new grid | I10, G13 |
+| IR at clock buffers | 1.6% for both levels | 2.06% at the virus window's power (tile 0.91%, top 1.15 to 1.64% at the tiles' pins), by the project's script; listed in signoff/pending | I9 |
+| Equivalence | routed netlist equal to RTL | proved at both levels | V6, G15 |
+| Router violations | none | 0 at both levels; sign-off's routing check read 38 markers in the top's first strip | R7, T17, G15 |
+| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | V6 |
+| DRC, LVS | clean | clean at both levels at sign-off | G14, G15 |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending).
 
@@ -102,12 +100,13 @@ What is open is listed with its figure in [signoff/pending](signoff/pending).
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst). OpenROAD draws the layout
-pictures and `rumur` runs the protocol models.
+pictures and extracts the routed top with the kit's rules, and `rumur` runs
+the protocol models.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks and coverage at both levels, the virus clauses, both levels through routing, GDS and views, the floorplan and slack checks, equivalence, chain files, scan shift, the scan input proof, reset, flat timing, SLVT share and IR at every clock cell, each check with a run on a planted fault |
-| `make tile-finish`, `make top-finish` | the flow of one level through fill and the per-mode reports |
+| `make tile-finish`, `make top-finish` | the flow of one level through fill and the per-mode reports; the top's runs an ECO stage (`make top-eco`) on the kit's extraction first |
 | `make tile-gds`, `make top-gds` | GDS of each level, the tile's merged into the top's |
 | `make tile-views`, `make top-views` | hand-off views: abstract LEF and Liberty at SS, TT and FF; the netlist, SPEF and SDC lie in `build/LEVEL/finish` and `build/LEVEL/views` |
 | `make tile-scan-shift`, `make top-scan-shift` | a pattern flushed through every scan chain of the final netlist |
