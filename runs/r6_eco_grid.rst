@@ -137,6 +137,14 @@ figure is the more pessimistic one.
   against none from the router's own check, and about 20 minutes a strip for
   11 strips. No whole top run has ended with a verdict.
 
+- G15's drc check ran the deck on 432 of the die's 2,160 windows, as
+  sign-off samples them, and its mutants check passed with two survivors
+  noted (``u_tile_1.u_data_inject.pin_drain`` stuck at 0 and
+  ``u_reg_master.rx_data[0]`` stuck at 1), which want sharper tests.
+- The tile's GDS is not repeatable byte for byte from the same DEF, so a
+  top sign-off run in another build than the tile's own run counts the tiles
+  at their Liberty power (runs G16 and G18). Run G19 used the tile GDS of
+  the tile's run, streamed from the same DEF.
 - The leaves' registers spread over 23 ps at SS on the kit's extraction
   (482.8 to 505.6 ps at the tiles), since the delay chains are balanced on
   the router's extraction before the ECO.

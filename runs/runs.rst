@@ -180,8 +180,13 @@ G16    e5eaffe   sign-off slack, electrical, power and ir, top    slack: setup +
                                                                   pending row; electrical and power pass; ir
                                                                   stopped, since the clone held no tile run and
                                                                   the tiles counted at their Liberty power
-G18    ca1129b   sign-off power and ir, top T17, tiles at 49.3    had not reported when recorded
-                 mW from the tile's run
+G18    ca1129b   sign-off power and ir, top T17, with the tile's  power passes; stopped during ir, since the
+                 run copied beside it                             clone's tile GDS differed from the run's in
+                                                                  its bytes (the stream is not byte for byte
+                                                                  repeatable) and the tiles again counted at
+                                                                  their Liberty power
+G19    ca1129b   sign-off ir, top T17, with the tile's GDS of      had not reported when recorded
+                 G11 in place of the clone's (same DEF)
 =====  ========  ===============================================  ==============================================
 
 2 Records
