@@ -102,7 +102,7 @@ router DRC                            0                 0                 0
 cells without the tiles               81,453            91,200            91,200
 tiles' and top's registers, SS (ps)   466.4 / 471.1     494.0 / 499.0     493.8 / 498.9
 tiles' and top's registers, FF (ps)   309.8 / 315.0     351.3 / 356.6     351.2 / 356.5
-static drop, sign-off                 2.04% / 2.35%     not reported      not reported
+static drop, sign-off                 2.04% / 2.35%     not reported      1.45% / not rep.
 flat timing, setup / hold (ps)        +4.0 / +7.6       not run           +5.0 / +1.3
 ====================================  ================  ================  ================
 
@@ -133,6 +133,9 @@ figure is the more pessimistic one.
 5 Open
 ======
 
+- Sign-off's VSS drop on the new grid: run G19 solved VDD on T17 (10.12 mV,
+  1.45%, at ``u_tile_5``, the tiles at 49.3 mW) and had not solved VSS when
+  this was recorded; the OpenROAD solve of run I10 reads 1.53% there.
 - Sign-off's routing check on the top: 38 markers in its first strip on T16,
   against none from the router's own check, and about 20 minutes a strip for
   11 strips. No whole top run has ended with a verdict.

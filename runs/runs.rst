@@ -185,8 +185,9 @@ G18    ca1129b   sign-off power and ir, top T17, with the tile's  power passes; 
                                                                   its bytes (the stream is not byte for byte
                                                                   repeatable) and the tiles again counted at
                                                                   their Liberty power
-G19    ca1129b   sign-off ir, top T17, with the tile's GDS of      had not reported when recorded
-                 G11 in place of the clone's (same DEF)
+G19    ca1129b   sign-off ir, top T17, with the tile's GDS of      VDD solved: 10.12 mV (1.45%) at u_tile_5,
+                 G11 in place of the clone's (same DEF)           tiles 4.17 to 10.12 mV; VSS had not reported
+                                                                  when recorded
 =====  ========  ===============================================  ==============================================
 
 2 Records

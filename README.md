@@ -46,12 +46,13 @@ has no verdict. What stays open:
   whole run does not end within a working session. Its first strip read 38
   markers (end-of-line keep-out and spacing on M3 to M6) where the router's
   own check reads none. The same check found 30 on T11 (G12).
-- Static drop at the top: no sign-off ir check has reported on the new grid.
-  An OpenROAD solve of sign-off's model on the grid stage, with the tiles
-  alone at 49.3 mW, reads 1.44% on VDD and 1.53% on VSS at the worst tile
-  (run I10), against 2.03% and 2.32% on T11, whose sign-off figures were
-  2.04% and 2.35% (G13). The row `ibis_top:ir` stays in
-  [signoff/pending](signoff/pending) until sign-off reads it.
+- Static drop at the top: sign-off's ir check on T17 (run G19, tiles at
+  49.3 mW) solved VDD at 10.12 mV, 1.45% against 1.6%, at `u_tile_5`, and had
+  not solved VSS when these figures were taken. An OpenROAD solve of
+  sign-off's model on the grid stage reads 1.44% on VDD and 1.53% on VSS at
+  the worst tile (run I10), against 2.03% and 2.32% on T11, whose sign-off
+  figures were 2.04% and 2.35% (G13). The row `ibis_top:ir` stays in
+  [signoff/pending](signoff/pending) until sign-off reads both rails.
 - The project's check of both levels' drop at the tiles' clock cells reads
   2.06% against 1.6% at the virus window's power, which is 12% above the
   power that sign-off takes (see `ibis_top_levels_clock` in
@@ -86,7 +87,7 @@ The targets and the measured results are given in the following table.
 | Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G11, G8 |
 | Virus power | every slot full, alternating data | tile 49.3 mW at sign-off; 55.2 mW over its virus window, top 618.9 mW with the tiles, at TT | G11, P6 |
 | Static IR, tile | 0.8% | 0.75% at sign-off | G14 |
-| Static IR, top | 1.6% (grid target 1.1%) | 1.44% on VDD and 1.53% on VSS at the worst tile by an OpenROAD solve of sign-off's model; sign-off has not read the new grid | I10, G13 |
+| Static IR, top | 1.6% (grid target 1.1%) | VDD 1.45% at sign-off on T17; VSS not yet read by sign-off, 1.53% by an OpenROAD solve of sign-off's model | G19, I10 |
 | IR at clock buffers | 1.6% for both levels | 2.06% at the virus window's power (tile 0.91%, top 1.15 to 1.64% at the tiles' pins), by the project's script; listed in signoff/pending | I9 |
 | Equivalence | routed netlist equal to RTL | proved at both levels | V6, G15 |
 | Router violations | none | 0 at both levels; sign-off's routing check read 38 markers in the top's first strip | R7, T17, G15 |
