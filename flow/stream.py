@@ -57,5 +57,9 @@ for index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_inde
 if len(layout.top_cells()) != 1:
     raise SystemExit("stream: more than one top cell")
 
-layout.write(gds_file)
+# Without the library's dates the same DEF gives the same bytes, so a top
+# run can take a tile run from another build of the same commit.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"stream: {top.name} with {len(masters)} cell masters, {top.child_instances()} instances")
