@@ -55,7 +55,8 @@
    "+test=registers",
    "+test=reset",
    "+test=order",
-   "+test=starve"
+   "+test=starve",
+   "+test=reservation"
   ]
  },
  "spec": "doc/plan.rst",

@@ -154,7 +154,8 @@ module ibis_tile_tb;
   int p_txn_reuse, p_self_flit, p_underflow, p_bogus_answer, p_answer_retry;
   int snp_ready_mode;                    // 0 always, 1 conforming stalls, 2 rule broken
   int p_snp_stall;
-  int dout_ready_mode;                   // 0 always, 1 stalls up to the rule
+  int dout_ready_mode;                   // 0 always, 1 stalls up to the rule, 2 directed
+  bit dout_hold;                         // cl_dout_ready low in directed mode
   int answer_min, answer_max;
   bit allow_overflow;                    // cluster breaks the snoop-port rule
   bit conforming;                        // completion delivery bound is judged
@@ -163,6 +164,9 @@ module ibis_tile_tb;
   int stall_low_run;
   bit snp_hold;                          // cl_snp_ready held low by a directed step
   int data_pair_at;                      // cycle in which both directions bring a flit here
+  int data_here_at [2];                  // cycle in which one direction brings a directed flit here
+  int data_here_id [2];
+  int data_here_count;
 
   // ---------------------------------------------------------------------------
   // Input history
@@ -172,6 +176,7 @@ module ibis_tile_tb;
   logic              h_data_v [2][HISTORY];
   logic [DATA_W-1:0] h_data_f [2][HISTORY];
   bit                h_data_om[2][HISTORY];  // slot marked by another stop
+  bit                h_dout_v [HISTORY];
   logic              h_snp_v  [HISTORY];
   logic [SNP_W-1:0]  h_snp_f  [HISTORY];
   logic              h_slot_v [HISTORY];
@@ -302,6 +307,8 @@ module ibis_tile_tb;
   int last_bounced_eject;
   int last_second_bounce;
   int bounce_count [int];
+  int flit_bounced_at [int];             // last decision cycle, by payload serial
+  int flit_ejected_at [int];
   int max_laps;
   int unsigned serial;
   int unsigned din_count;
@@ -602,6 +609,7 @@ module ibis_tile_tb;
           if (bounce_count[id] > max_laps) max_laps = bounce_count[id];
         end
         count[K_BOUNCES]++;
+        flit_bounced_at[id] = cyc - 2;
         if (rout && !rin) begin
           note_mark(d);
         end else if (rout != rin) fail("reserved mark cleared on a bounced flit");
@@ -617,6 +625,7 @@ module ibis_tile_tb;
         if (debug) $display("dbg %0d eject dir %0d flit %0d bounced %0b", cyc - 2, d, f[19:0], f[DH_BOUNCED]);
         dout_pend.push_back(e);
         seen_ejects++;
+        flit_ejected_at[int'(f[19:0])] = cyc - 2;
         if (f[DH_BOUNCED]) begin
           bounced_in_flight--;
           last_bounced_eject = cyc;
@@ -999,6 +1008,11 @@ module ibis_tile_tb;
 
     // cl_dout_ready
     if (dout_ready_mode == 0) cl_dout_ready = 1'b1;
+    else if (dout_ready_mode == 2) begin
+      cl_dout_ready = !dout_hold;
+      dout_low_run = (cl_dout_valid === 1'b1 && dout_hold) ? dout_low_run + 1 : 0;
+      if (dout_low_run > DOUT_STALL_LIMIT) fail("bench: cl_dout_ready held low beyond the stall limit");
+    end
     else begin
       if (cl_dout_valid === 1'b1 && !cl_dout_ready) dout_low_run++;
       else if (cl_dout_ready) dout_low_run = 0;
@@ -1263,18 +1277,27 @@ module ibis_tile_tb;
         v = 1;
       end
 
+      if (cyc == data_here_at[d] && (v || reserved || quiet))
+        fail($sformatf("bench: slot for the directed flit busy, dir %0d", d));
+
       if (!v && !reserved && !quiet) begin
         bit to_me, fill;
         if (virus) begin
           to_me = (d == CW) ? (cyc % 2 == 0) : (cyc % 2 == 1);
           fill = 1;
         end else begin
-          to_me = chance(p_data_me[d]) || cyc == data_pair_at;
+          to_me = chance(p_data_me[d]) || cyc == data_pair_at || cyc == data_here_at[d];
           fill = to_me || chance(p_data_pass[d]);
         end
         if (fill) begin
           f = ring_flit(d, to_me);
           v = 1;
+          // Directed flits get their own txn, so no two of them share a header
+          if (cyc == data_here_at[d]) begin
+            f[DH_TXN_HI:DH_TXN_LO] = 4'(data_here_count);
+            data_here_count++;
+            data_here_id[d] = int'(f[19:0]);
+          end
         end else if (chance(p_other_mark)) begin
           reserved = 1;
           om = 1;
@@ -1540,6 +1563,7 @@ module ibis_tile_tb;
       fail($sformatf("cl_req_ready %b or cl_din_ready %b unknown", cl_req_ready, cl_din_ready));
 
     for (int k = 0; k < K_COUNTERS; k++) count_hist[k][hx(cyc)] = count[k];
+    h_dout_v[hx(cyc)] = cl_dout_valid === 1'b1;
 
     // Copy of the order bits for the snoop in the first register stage
     if (h_snp_v[hx(cyc - 1)] && judge) begin
@@ -1764,6 +1788,8 @@ module ibis_tile_tb;
     stall_low_run = 0;
     snp_hold = 0;
     data_pair_at = -1;
+    data_here_at[CW] = -1; data_here_at[CCW] = -1;
+    dout_hold = 0;
   endfunction
 
   // =========================================================================
@@ -2406,6 +2432,151 @@ module ibis_tile_tb;
     finish_run();
   endtask
 
+  // Ejection reservation. The cluster holds cl_dout_ready low and takes one
+  // flit at a time, never leaving it low for more than DOUT_STALL_LIMIT
+  // cycles, and the directed flits bounce and come back after a lap.
+  task automatic wait_for(input int c);
+    while (cyc < c) tick(1);
+  endtask
+
+  // Directed flits on the ring-in pins in the next cycle, decided in the one after
+  task automatic send_here(input bit cw, input bit ccw);
+    if (cw) data_here_at[CW] = cyc;
+    if (ccw) data_here_at[CCW] = cyc;
+    tick(1);
+  endtask
+
+  task automatic deliver_one(input int c);
+    wait_for(c);
+    dout_hold = 0;
+    tick(1);
+    dout_hold = 1;
+    if (!(dout_prev_valid && dout_prev_ready)) fail($sformatf("bench: no flit delivered in cycle %0d", c));
+  endtask
+
+  // Queue entries free in cycle c, from the flits held and the port register
+  function automatic int free_entries(input int c);
+    return 2 - (ejection_occupancy(c) - int'(h_dout_v[hx(c)]));
+  endfunction
+
+  // 1 ejected, 0 bounced, -1 not seen, for the flit decided in cycle c
+  task automatic outcome(input int id, input int c, output int result);
+    wait_for(c + 3);
+    result = -1;
+    if (flit_ejected_at.exists(id) && flit_ejected_at[id] == c) result = 1;
+    if (flit_bounced_at.exists(id) && flit_bounced_at[id] == c) result = 0;
+    if (result < 0) fail($sformatf("bench: flit %0d not seen at the middle stage in cycle %0d", id, c));
+  endtask
+
+  task automatic expect_free(input int c, input int free);
+    wait_for(c + 1);
+    if (free_entries(c) != free)
+      fail($sformatf("bench: %0d ejection entries free in cycle %0d, %0d planned", free_entries(c), c, free));
+  endtask
+
+  // Port register and both entries loaded with flits from the west
+  task automatic fill_queue();
+    int id [3], at [3], result;
+    dout_hold = 1;
+    for (int k = 0; k < 3; k++) begin
+      send_here(1, 0);
+      id[k] = data_here_id[CW];
+      at[k] = cyc;
+    end
+    for (int k = 0; k < 3; k++) begin
+      outcome(id[k], at[k], result);
+      if (result != 1) fail($sformatf("flit %0d bounced with the ejection queue not full", id[k]));
+    end
+  endtask
+
+  task automatic drain_ejection();
+    dout_hold = 0;
+    while (bounced_in_flight != 0 || dout_pend.size() != 0) tick(1);
+    tick(8);
+  endtask
+
+  // Flits of both directions that bounce for the second time in one cycle.
+  // The one that took the reservation is ejected on the next lap, when a
+  // single entry is free, and the other bounces.
+  task automatic reservation_tie(output int winner);
+    int id [2], first, result [2];
+    fill_queue();
+    send_here(1, 1);
+    id[CW] = data_here_id[CW];
+    id[CCW] = data_here_id[CCW];
+    first = cyc;
+    expect_free(first, 0);
+
+    deliver_one(first + 10);
+    send_here(1, 0);
+    deliver_one(first + 25);
+    send_here(1, 0);
+    expect_free(first + 30, 0);
+    for (int d = 0; d < 2; d++) begin
+      outcome(id[d], first + 30, result[d]);
+      if (result[d] != 0) fail($sformatf("bounced flit %0d ejected from a full queue, dir %0d", id[d], d));
+    end
+
+    // Two entries free, so a new flit may take one
+    deliver_one(first + 40);
+    deliver_one(first + 50);
+    wait_for(first + 52);
+    send_here(1, 0);
+    expect_free(first + 60, 1);
+    for (int d = 0; d < 2; d++) outcome(id[d], first + 60, result[d]);
+    winner = -1;
+    if (result[CW] == 1 && result[CCW] == 0) winner = CW;
+    else if (result[CW] == 0 && result[CCW] == 1) winner = CCW;
+    else fail($sformatf("tied reservation: one free entry, ejected cw %0d ccw %0d", result[CW], result[CCW]));
+    drain_ejection();
+  endtask
+
+  task automatic run_reservation();
+    int a, b, first, result, winner [2];
+    dout_ready_mode = 2;
+    tick(4);
+
+    // Flit A bounces twice from a full queue and takes the reservation
+    fill_queue();
+    send_here(1, 0);
+    a = data_here_id[CW];
+    first = cyc;
+    outcome(a, first, result);
+    if (result != 0) fail($sformatf("flit %0d ejected from a full queue", a));
+    deliver_one(first + 10);
+    send_here(0, 1);
+    deliver_one(first + 25);
+    send_here(0, 1);
+    expect_free(first + 30, 0);
+    outcome(a, first + 30, result);
+    if (result != 0) fail($sformatf("bounced flit %0d ejected from a full queue", a));
+
+    // With one entry free, flit B must leave it to A
+    deliver_one(first + 40);
+    wait_for(first + 44);
+    send_here(0, 1);
+    b = data_here_id[CCW];
+    expect_free(first + 45, 1);
+    outcome(b, first + 45, result);
+    if (result != 0) fail($sformatf("flit %0d took the last free entry from the reserved flit", b));
+
+    // A takes a free entry on the lap after its reservation
+    deliver_one(first + 56);
+    send_here(0, 1);
+    outcome(a, first + 60, result);
+    if (result != 1) fail($sformatf("reserved flit %0d not ejected one lap after it took the reservation", a));
+    drain_ejection();
+
+    // Two ties in a row go to different directions
+    for (int k = 0; k < 2; k++) begin
+      reservation_tie(winner[k]);
+      $display("reservation tie %0d taken by dir %0d", k, winner[k]);
+    end
+    if (winner[0] >= 0 && winner[0] == winner[1])
+      fail($sformatf("dir %0d took the reservation in two ties in a row", winner[0]));
+    finish_run();
+  endtask
+
   // =========================================================================
   // Start
   // =========================================================================
@@ -2426,6 +2597,7 @@ module ibis_tile_tb;
       "reset":        S = 3'd3;
       "order":        S = 3'd5;
       "starve":       S = 3'd0;
+      "reservation":  S = 3'd6;
       default:        S = 3'(seed);
     endcase
     req_dir  = requests_go_cw(S) ? CW : CCW;
@@ -2440,6 +2612,7 @@ module ibis_tile_tb;
     serial = 0;
     din_count = 0;
     rpt_count = 0;
+    data_here_count = 0;
     next_tag = 8'(rnd());
     window_start = 1 << 30;
     window_end = 1 << 30;
@@ -2497,6 +2670,7 @@ module ibis_tile_tb;
       "reset":        run_reset();
       "order":        run_order();
       "starve":       run_starve();
+      "reservation":  run_reservation();
       default:        run_random();
     endcase
   end
