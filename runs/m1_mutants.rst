@@ -75,3 +75,74 @@ entry 15 is never used, because an entry lives 14 cycles and the lowest free
 entry is always taken. Two mutants of the ejection reservation need a
 reservation model in the bench, which it does not have yet. The first
 direction to win a reservation tie after reset is not specified.
+
+4 Ejection reservation
+======================
+
+The tile's draw on commit ``3040958`` (M5) left four survivors, given in the
+following table.
+
+======  =======  ==========================================================
+Number  Draw     Change
+======  =======  ==========================================================
+3       all      ``pin_valid`` stuck at 1 in ``pin_held_next``
+91      control  ``alternate_ccw`` loaded with 1 in every cycle
+107     control  condition of entry 15's retry mark inverted
+110     control  ``reserve_valid`` loaded with 0 in every cycle
+======  =======  ==========================================================
+
+The new run ``+test=reservation`` drives directed flits to stop 6 while the
+cluster takes one flit from ``cl_dout`` at a time and never holds
+``cl_dout_ready`` low for more than 16 cycles. Every flit comes back a lap
+after it bounces, as in the other runs. The run checks these rules of the
+interface's section 4.6:
+
+- a flit that bounces from a full queue with its bounced bit set takes the
+  reservation,
+- a flit that finds one entry free while the reservation is held bounces,
+- the reserved flit is ejected on its next arrival, one lap later,
+- two ties in a row between the directions are won by different directions.
+
+It takes 543 cycles, under a second in both simulators. Each mutant was also
+planted by hand in a copy of the RTL and run under both simulators, with the
+results below.
+
+=======  =======================================================  ============
+Mutant   First failure of ``+test=reservation``                   Verdict
+=======  =======================================================  ============
+none     (all 12 tile runs pass)
+110      flit 7 took the last free entry from the reserved flit   caught
+91       dir 1 took the reservation in two ties in a row          caught
+=======  =======================================================  ============
+
+The rerun (M6) caught both, and the tile now scores 29 of 30 and 19 of 20.
+The first tie after reset goes clockwise in the RTL. The run accepts either
+start, because the interface asks only that the directions take turns.
+
+5 Survivors after M6
+====================
+
+Mutant 107 cannot change an output. Entry 15's retry mark is read only
+through a tag match, which needs the entry to be valid. An entry is valid
+from the cycle after its allocation in cycle 3 until its slot merges in
+cycle 17, so at most 14 entries are valid when a snoop allocates, and the
+lowest free entry is always 14 or below. Entry 15 is therefore never
+allocated. A monitor in a copy of the table saw at most 14 live entries in
+every tile run and never saw entry 15 valid.
+
+Mutant 3 at the tile and mutant 9 at the top change only when
+``cl_din_ready`` rises. Mutant 3 keeps ready low while one injection queue
+is full and the pin register is empty, and mutant 9 keeps it low for one
+more cycle when a held flit drains while a queue is full. Both are seen at the pin, and in the
+starve run mutant 3 holds ready low in 187 cycles against the RTL's 94. The
+interface does not say when ``cl_din_ready`` must be high, so no check can be
+taken from it. These two stay until the interface gives that rule.
+
+Mutant 99 at the top cannot change an output either. It drops the done bit
+from ``rx_error``, which matters only when a packet returns with done at 0.
+The master sends the stop number in bits [2:0] of byte 0, and the eight tiles
+have the stop numbers 0 to 7, so every packet passes the node that it
+addresses, and that node sets done. A ring reset clears the master and the
+eight nodes in the same cycle, and the return stages are cleared before any
+of their bytes reaches the master. A monitor on the master saw done set in
+every packet of the twelve top runs. The top's mutant check was not rerun.

@@ -188,6 +188,9 @@ G18    ca1129b   sign-off power and ir, top T17, with the tile's  power passes; 
 G19    ca1129b   sign-off ir, top T17, with the tile's GDS of      VDD solved: 10.12 mV (1.45%) at u_tile_5,
                  G11 in place of the clone's (same DEF)           tiles 4.17 to 10.12 mV; VSS had not reported
                                                                   when recorded
+M5     3040958   sign-off bench and mutants, tile                 mutants 29 of 30, 17 of 20
+M6     7d5048c   sign-off bench and mutants, tile, with           mutants 29 of 30, 19 of 20
+                 +test=reservation
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -195,7 +198,7 @@ G19    ca1129b   sign-off ir, top T17, with the tile's GDS of      VDD solved: 1
 
 - `Tile size <s2_tile_size.rst>`_ (S1, S2, P3)
 - `Top reset distribution <p5_top_reset.rst>`_ (P4, P5)
-- `Benches and mutants <m1_mutants.rst>`_ (B1, M1, M2)
+- `Benches and mutants <m1_mutants.rst>`_ (B1, M1 to M6)
 - `First pass to GDS and sign-off <r2_first_pass.rst>`_ (R2, T1, Q2, V1, F1, I1, G1, G2)
 - `Cluster ports and the top's tree <r3_cluster_ports.rst>`_ (R3 to R6, T2 to T6, A1, C1, G3, G4, F2,
   F3, I2, I3, V2, V3, G5, G6)
