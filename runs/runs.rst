@@ -188,6 +188,13 @@ G18    ca1129b   sign-off power and ir, top T17, with the tile's  power passes; 
 G19    ca1129b   sign-off ir, top T17, with the tile's GDS of      VDD solved: 10.12 mV (1.45%) at u_tile_5,
                  G11 in place of the clone's (same DEF)           tiles 4.17 to 10.12 mV; VSS had not reported
                                                                   when recorded
+G20    ca1129b   sign-off ir, top T17, with the tile's GDS of      VDD 1.446% (10.1 mV) at u_tile_5, VSS
+                 G11 in place of the clone's                      1.563% (10.9 mV) at u_tile_4, both within
+                                                                  1.6%; failed only on the stale pending row
+G21    ca1129b   sign-off routing, top T17, -j 8                  passes: 6 of 6 items in 2,227 s; the markers
+                                                                  of its first tiling (373 in 11 strips) are
+                                                                  not in its second, as its help says of
+                                                                  markers at the checker's tile edges
 M5     3040958   sign-off bench and mutants, tile                 mutants 29 of 30, 17 of 20
 M6     7d5048c   sign-off bench and mutants, tile, with           mutants 29 of 30, 19 of 20
                  +test=reservation
