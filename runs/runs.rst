@@ -198,6 +198,13 @@ G21    ca1129b   sign-off routing, top T17, -j 8                  passes: 6 of 6
 M5     3040958   sign-off bench and mutants, tile                 mutants 29 of 30, 17 of 20
 M6     7d5048c   sign-off bench and mutants, tile, with           mutants 29 of 30, 19 of 20
                  +test=reservation
+P7     6edc911   virus activity of both levels on the final       tile 55.09 mW (68.87 mW at 1.25 times), top
+                 netlists of T17 (CI), power at TT over the       607.98 mW with the tiles (759.97 mW); the
+                 steady window                                    top's report was written at e75ecac
+G22    3040958   whole sign-off run, tile, on the build of T17    SIGNOFF PASS, 28 checks: setup +2.3 ps at
+                 with its GDS streamed again                      SS, hold +7.1 ps at FF, IR 0.75%, 49.3 mW
+G24    e75ecac   whole sign-off run, tile, as G22 with            SIGNOFF PASS, 27 checks, same figures; lock
+                 +test=reservation                                N/A (no locked limits beside its worktree)
 =====  ========  ===============================================  ==============================================
 
 2 Records
