@@ -266,7 +266,8 @@ pins are its M6 straps.
 ======================
 
 The grid of each level is given in the following table. Widths and pitches
-are in um, and each pitch is that of one net's straps.
+are in um, and each pitch is that of one net's straps. The top's straps are
+derived in *ibis-rs specification*, section 10.3.
 
 =====  ===========================================  ============================================
 Layer  Tile                                         Top
@@ -278,10 +279,14 @@ M5     straps 0.12 wide at 5.4, with added straps
 M6     straps 0.288 wide at 2.7 over the ring
        stations, 10.8 over the stage buses and
        5.4 over the rest (the supply pins)
-M7                                                  straps 0.544 wide at 10.8 over the whole die,
-                                                    joined to the tiles' M6 straps where they
-                                                    cross
-M8                                                  straps 2.0 wide at 6.0, VDD and VSS 1.0 apart
+M7                                                  straps 0.544 wide at 10.368. Over each tile a
+                                                    VDD strap on its middle and VSS straps at
+                                                    -1.376, -0.688, +0.688 and +1.376 um from it,
+                                                    joined to the tile's M6 pins where they cross.
+                                                    Over the spine a VSS and a VDD strap 1.2 um
+                                                    apart, and a 0.288 um pair halfway between
+M8                                                  straps 0.48 wide, VDD and VSS in turn, 0.08
+                                                    apart
 M9                                                  straps 4.0 wide at 10.0, VDD and VSS 1.0 apart
 =====  ===========================================  ============================================
 
@@ -299,50 +304,48 @@ specification*, section 10.1).
 8 Results
 =========
 
-The figures below are those of the build of commit ``2115a85``, each with
-its run in *ibis-rs run register*, except the top's static drop at sign-off,
-which was read on the build of ``4a76eb3`` (runs G2 and G4). Figures of a
-later build are open until its runs are recorded.
-
-Timing at sign-off and by the project's flat run is given in the following
-table. Setup is at SS and hold at FF. No run record gives figures at TT, so
-they are open.
+The figures below are those of build T17, the candidate for release 1.0,
+each with its run in *ibis-rs run register*. The top's timing figures were
+read by run G16 on the same layout and constraints, and the whole run G23
+passed its slack check again. Timing at sign-off and by the project's flat run is
+given in the following table. Setup is at SS and hold at FF.
 
 =======  =======  ================================  ===========================  ==========
 Level    Mode     Setup at SS                       Hold at FF                   Run
 =======  =======  ================================  ===========================  ==========
-tile     func     +3.1 ps                           +4.0 ps                      G5
-tile     capture  +3.1 ps                           +4.0 ps                      G5
-tile     shift    +9.29 ns                          +4.0 ps                      G5
-top      func     -8.1 ps, ``scan_in[7]`` into      met                          G6
-                  ``u_tile_0``
-top      capture  -8.1 ps, as in func               met                          G6
-top      shift    met                               met                          G6
-flat     all      -69.6 ps on ``cl_dout`` outputs,  -8.7 ps on ``cl_din`` and    F3
-                  +274.9 ps in shift                ``cl_dout_ready`` inputs
+tile     func     +2.3 ps                           +7.1 ps                      G24
+tile     capture  +2.3 ps                           +7.1 ps                      G24
+tile     shift    +9.29 ns                          +7.1 ps                      G24
+top      func     +19.9 ps                          +4.5 ps                      G16, G23
+top      capture  +19.9 ps                          +4.5 ps                      G16, G23
+top      shift    +181.6 ps                         +4.5 ps                      G16, G23
+flat     func     +5.0 ps                           +1.3 ps                      F7
+flat     capture  +5.0 ps                           +1.3 ps                      F7
+flat     shift    +181.6 ps                         +1.3 ps                      F7
 =======  =======  ================================  ===========================  ==========
 
-The router's own extraction of the top reads -23.9 ps of setup on the
-cluster ports and +6.9 ps of hold (run T6), where sign-off reads the
-cluster ports met. The false path from ``scan_in`` in func and capture
-(section 5) was added after run G6.
+The tiles' and the top's registers are clocked 493.8 and 498.9 ps after
+``ring_clk`` at SS and 351.2 and 356.5 ps at FF, on the kit's extraction
+(run T17).
 
-The cells, areas and power are given in the following table.
+The cells, areas, power and drop are given in the following table.
 
 ==========================  ===================  ==============================  ==========
 Figure                      Tile                 Top, without the tiles          Run
 ==========================  ===================  ==============================  ==========
-cells after synthesis       38,079               32,664                          G5, G6
-cells after routing         47,487               96,302 with buffers, taps and   R6, T6
-                                                 fill
-SLVT share                  9.9%                 11.3%                           F3
-cell area                   6,908 um2            11,343 um2                      R6, T6
-die                         156.4 x 64.3 um      1,350.9 x 150.9 um              R6, T6
-utilization after routing   72.1%                open                            R6
-power, workload at TT       41.9 mW              open                            G5
-static drop                 0.63%                3.39%, 1.95% from the top's     G5, G2, G4
-                                                 own cells alone
-snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G5, G6
+cells after synthesis       38,505               32,664                          G24, G6
+cells after routing         48,019               91,200 with buffers and taps    G24, T17
+SLVT share                  9.6%                 14.9%                           T17
+cell area                   6,883 um2            11,030 um2                      G24, T17
+die                         156.2 x 64.0 um      1,347.7 x 150.7 um              G24, T17
+utilization after routing   72.6%                                                G24
+power, workload run at TT   49.3 mW a tile                                       G24
+power, virus window at TT   55.1 mW              608.0 mW with the tiles         P7
+static drop at sign-off     0.75% VDD, 0.73%     1.446% VDD, 1.563% VSS          G24, G23
+                            VSS
+clock cells' drop, virus    0.91%, own           2.06% with the tile's own, at   I9
+window's power                                   ``u_tile_5``
+snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G24, G23
                             cycles
 ==========================  ===================  ==============================  ==========
 
@@ -352,34 +355,37 @@ snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles         
 The items still open in ``signoff/pending`` are given in the following
 table.
 
-==================================  ==================================================================  ====
-Item                                Figure                                                              Run
-==================================  ==================================================================  ====
-top setup, router's extraction      -23.9 ps on the cluster ports, with the top's tree 526 ps deep      T6
-                                    against 486 ps in T4
-top slack at sign-off               -8.1 ps from ``scan_in[7]`` into ``u_tile_0``, 2 endpoints          G6
-top electrical                      ``test_mode`` reaches the tiles unbuffered, slew 9.33 ns against    G6
-                                    0.32 ns at ``u_tile_7``
-flat setup                          -69.6 ps at SS on ``cl_dout`` outputs                               F3
-flat hold                           -8.7 ps at FF on ``cl_din`` and ``cl_dout_ready`` inputs            F3
-top static drop                     3.39% on VDD against 1.6%, where the project's script reads 1.14%   G2, I3
-==================================  ==================================================================  ====
+==========================  ==================================================================  ====
+Item                        Figure                                                              Run
+==========================  ==================================================================  ====
+tile setup, flow reports    -2.2 ps at SS on ``cw_out_data``, where sign-off reads +2.3 ps      R7
+drop at clock cells         2.06% at ``clkbuf_leaf_102_ring_clk`` of ``u_tile_5`` on VDD,       I9
+                            against 1.6%
+==========================  ==================================================================  ====
 
 The block has these further limitations.
 
-- The top is not signed off. The tile's whole run ends in SIGNOFF PASS (run
-  G5), and the top's whole run (G6) had not finished its ``ir`` check and
-  those after it when it was recorded.
-- The project's IR script reads less than sign-off on the top, so its maps
-  of each instance are not trusted yet. Sign-off's own figure is the one to
-  use.
+- Sign-off's power averages the whole workload run, 49.3 mW a tile, which is
+  11% below the 55.1 mW of the virus window. At the window's power the
+  project's IR script reads the top's drop at the tiles' pins as 1.64%
+  against 1.6% (run I9). The maps of each instance are drawn at the window's
+  power only. The drop is linear in the current, so 1.25 times virus power
+  gives 1.25 times each figure, but no map at that power is drawn. On the same layout and at sign-off's power the
+  script read 0.7 to 4.0% below sign-off at every tile (T11).
 - The SDC files tie the port delays to one register clock pin, picked on
   this layout with SS and FF loaded. They hold for this layout only and are
   written again with every hand-off. Sign-off picks its pin again in each of
   its sessions, with one corner loaded, so its choice can differ.
 - The top's timing views are written in the functional mode, and the tile's
-  with ``scan_en`` and ``test_mode`` free. Neither view holds the boundary
-  driving cell, since the next level drives the inputs itself.
+  with ``scan_en`` and ``test_mode`` free. Each view is written in a session
+  with one corner loaded, and neither holds the boundary driving cell, since
+  the next level drives the inputs itself.
 - Sign-off times the top with the tile's timing views, so its slack leaves
-  out paths inside the tiles. Flat timing covers both levels and still
-  misses (section 8).
+  out paths inside the tiles. Flat timing covers both levels (section 8).
+- Sign-off's DRC deck reads sampled windows of each die (36 of 112 at the
+  tile, 432 of 2,160 at the top).
+- Two mutants survive at each level (*ibis-rs run register*, record of
+  benches and mutants). Two of them change only when ``cl_din_ready`` rises,
+  for which the interface gives no rule.
+- The top's leaf registers spread over 23 ps at SS, because the delay
+  chains are balanced on the router's extraction before the ECO stage.

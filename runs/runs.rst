@@ -205,6 +205,13 @@ G22    3040958   whole sign-off run, tile, on the build of T17    SIGNOFF PASS, 
                  with its GDS streamed again                      SS, hold +7.1 ps at FF, IR 0.75%, 49.3 mW
 G24    e75ecac   whole sign-off run, tile, as G22 with            SIGNOFF PASS, 27 checks, same figures; lock
                  +test=reservation                                N/A (no locked limits beside its worktree)
+G23    3040958   whole sign-off run, top T17, with --record       no verdict: 22 checks passed (drc, lvs, ir,
+                                                                  slack and the rest of r7); routing, clocks,
+                                                                  sdc, constrained, exceptions, levels, goals
+                                                                  and record had not reported when the
+                                                                  session ended
+H1     e75ecac   make handoff on the build of T17                 51 files; the tile's verdict PASS, none for
+                                                                  the top
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -220,3 +227,4 @@ G24    e75ecac   whole sign-off run, tile, as G22 with            SIGNOFF PASS, 
 - `Cluster columns and the top's M7 grid <r5_top_grid.rst>`_ (T11, F6, I7, G10 to G13, I8)
 - `Kit extraction, top ECO and tile M7 straps <r6_eco_grid.rst>`_ (T12 to T17, I9, I10, G14 to G16,
   F7, V6)
+- `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G24, P7, H1)
