@@ -301,6 +301,38 @@ grid's own. The static drop limit is 3% of VDD at 1.25 times virus power at
 any cell and 2% at any clock buffer, both levels together (*ibis-rs
 specification*, section 10.1).
 
+The static drop of both levels at each tile instance is given in the following
+table, at the virus window's power (55.1 mW a tile, run I9) and at 1.25 times
+it, in percent of 0.7 V. The bump offset is the instance's lower-left corner
+from the nearest bump site below and to its left, in um. Each figure adds the
+tile's own drop to the top's at the tile's pins. The limits are 3% at any cell
+and 2% at a clock cell at 1.25 times virus power.
+
+=========  ===  ===========  ========  ==========  =========  ===========  ============================
+Instance   Net  Offset       Any cell  Clock cell  Any 1.25x  Clock 1.25x  Worst clock cell
+=========  ===  ===========  ========  ==========  =========  ===========  ============================
+u_tile_0   VDD  35.1, 24.5      1.78%       1.78%      2.22%        2.22%  ``clkbuf_leaf_102_ring_clk``
+u_tile_0   VSS  35.1, 24.5      1.20%       1.20%      1.50%        1.50%  ``clkbuf_3_1__f_ring_clk``
+u_tile_1   VDD  1.0, 24.5       1.36%       1.36%      1.70%        1.70%  ``clkbuf_leaf_102_ring_clk``
+u_tile_1   VSS  1.0, 24.5       1.28%       1.28%      1.60%        1.60%  ``clkbuf_3_1__f_ring_clk``
+u_tile_2   VDD  6.9, 24.5       1.49%       1.49%      1.86%        1.86%  ``clkbuf_leaf_102_ring_clk``
+u_tile_2   VSS  6.9, 24.5       1.24%       1.24%      1.55%        1.55%  ``clkbuf_3_1__f_ring_clk``
+u_tile_3   VDD  12.8, 24.5      1.63%       1.63%      2.04%        2.04%  ``clkbuf_leaf_102_ring_clk``
+u_tile_3   VSS  12.8, 24.5      1.70%       1.70%      2.13%        2.13%  ``clkbuf_leaf_102_ring_clk``
+u_tile_4   VDD  18.7, 24.5      2.01%       1.98%      2.51%        2.47%  ``clkbuf_leaf_102_ring_clk``
+u_tile_4   VSS  18.7, 24.5      1.80%       1.80%      2.25%        2.25%  ``clkbuf_leaf_102_ring_clk``
+u_tile_5   VDD  24.6, 24.5      2.15%       2.06%      2.68%        2.58%  ``clkbuf_leaf_102_ring_clk``
+u_tile_5   VSS  24.6, 24.5      1.74%       1.75%      2.18%        2.18%  ``clkbuf_leaf_102_ring_clk``
+u_tile_6   VDD  30.4, 24.5      2.06%       1.96%      2.58%        2.45%  ``clkbuf_leaf_99_ring_clk``
+u_tile_6   VSS  30.4, 24.5      1.45%       1.45%      1.81%        1.81%  ``clkbuf_leaf_102_ring_clk``
+u_tile_7   VDD  36.3, 24.5      1.85%       1.77%      2.31%        2.21%  ``clkbuf_leaf_102_ring_clk``
+u_tile_7   VSS  36.3, 24.5      1.21%       1.21%      1.52%        1.52%  ``clkbuf_leaf_102_ring_clk``
+=========  ===  ===========  ========  ==========  =========  ===========  ============================
+
+Every instance meets 3% at any cell at 1.25 times virus power, and nine of
+the sixteen rails miss 2% at a clock cell. The worst is ``u_tile_5`` on VDD,
+2.58% at ``clkbuf_leaf_102_ring_clk``.
+
 8 Results
 =========
 
