@@ -74,8 +74,8 @@ The top's run passed lock, size, design, structure, equiv, bench, coverage,
 rtl, gatesim, mutants, lvs (1,380 s), drc (3,112 s), placement, power,
 crossings, grid, macros, ir (6,443 s), parasitics, electrical, slack and
 corners (6,877 s). Its sdc, constrained and exceptions checks then audit the
-constraints of each mode in one OpenROAD session at a time, about 40
-minutes a mode, and its routing check waited behind them. When this record
+constraints of each mode in one OpenROAD session at a time, 40 minutes
+or more a mode, and its routing check waited behind them. When this record
 was written, after about 3 hours, routing, clocks, sdc, constrained,
 exceptions, levels, goals and record had not reported, and the run ended
 with the working session, so the top has no verdict.
@@ -90,5 +90,6 @@ whose SPEF files came from the parasitics check of G23.
 - The top's routing, clocks, sdc, constrained, exceptions, levels, goals
   and record checks on this build. Routing passed in G21 on the same DEF.
 - ``signoff run --release``, since ``signoff/pending`` holds two rows.
-- A whole run of the top takes about four hours here, so it must start at
-  the beginning of a working session, with the machine to itself.
+- A whole run of the top takes four and a half hours or more here, so it
+  must start at the beginning of a working session, with the machine to
+  itself.

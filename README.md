@@ -42,9 +42,10 @@ in [doc/release_notes.rst](doc/release_notes.rst).
 What stays open, each in [signoff/pending](signoff/pending) or in the
 release notes:
 
-- The top's whole run needs about four hours on this machine, most of it in
-  the timing audits of its sdc, constrained and exceptions checks, which ran
-  one at a time at about 40 minutes a mode.
+- The top's whole run needs four and a half hours or more on this machine,
+  most of it in the constraint audits of its sdc, constrained and exceptions
+  checks, which ran one mode at a time at 40 minutes or more a mode. It must
+  start at the beginning of a working session, with the machine to itself.
 - Both levels' drop at the tiles' clock cells reads 2.06% against 1.6% at the
   virus window's power (`ibis_top_levels_clock`); the worst cell of any kind
   reads 2.15% against 2.4% (run I9).
