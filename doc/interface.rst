@@ -330,6 +330,32 @@ A flit takes the shorter way to its destination, counted in stops. With d =
 4 goes clockwise from an even stop and counterclockwise from an odd one. A
 flit with dest equal to its own stop is dropped and sets ``ERROR.self_flit``.
 
+A flit accepted on ``cl_din`` passes through the pin register into the
+injection queue of its direction. The CW and the CCW queue each hold
+``DATA_QUEUE`` (2) flits. The cycles in which each stage holds a flit that was
+accepted in cycle c are given in the following table.
+
+===============  ===========================================  ===========================================
+Stage            Holds the flit from                          Holds the flit up to and including
+===============  ===========================================  ===========================================
+pin register     cycle c + 1                                  the cycle in which it passes the flit on
+CW or CCW queue  the cycle after the pin register passes the  the cycle in which the flit is injected,
+                 flit on                                      which is cycle 1 of its slot
+===============  ===========================================  ===========================================
+
+The pin register passes its flit on in the first cycle in which the queue of
+the flit's direction holds fewer than ``DATA_QUEUE`` flits or injects one. A
+flit addressed to its own stop leaves the pin register in cycle c + 1 and is
+dropped.
+
+``cl_din_ready`` rises at the first clock edge at which the tile's
+``ring_rst_n`` is high. From then on it is high in every cycle in which both
+queues hold fewer than ``DATA_QUEUE`` flits, and in every cycle in which the
+pin register is empty and ``cl_din_ready`` was low in the cycle before. In any
+other cycle it is low. A cycle with ready high counts as one that filled the
+pin register, whether or not ``cl_din_valid`` was high. While one queue stays
+full, ready is therefore never high in two cycles in a row.
+
 At the destination a flit is ejected into the 2-entry ejection queue, which
 feeds the ``cl_dout`` port register. When the queue is full the flit passes
 on with bounced set and comes back after one lap. The stop holds at most one
