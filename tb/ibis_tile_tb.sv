@@ -319,6 +319,19 @@ module ibis_tile_tb;
   } delivery_t;
   delivery_t recent_dout [$];
 
+  // Data input port. An injection shows on the ring-out pins two cycles
+  // late, so the pin register and queues are followed two cycles behind.
+  localparam int OWN_STOP = 2;           // route of a flit addressed to this stop
+  bit port_taken [HISTORY];
+  int port_route [HISTORY];
+  bit port_ready [HISTORY];
+  bit injected [2][HISTORY];
+  bit pin_full;
+  int pin_route;
+  int queue_flits [2];
+  int port_from;                         // first cycle after the last reset
+  int port_judged, port_low, port_full;
+
   // ---------------------------------------------------------------------------
   // Cluster agent state
   // ---------------------------------------------------------------------------
@@ -487,6 +500,58 @@ module ibis_tile_tb;
   endfunction
 
   // =========================================================================
+  // Data input port
+  // =========================================================================
+  // Cycle t = cyc - 2 is stepped once its injections are known, and
+  // cl_din_ready of cycle t + 1 is judged against the state it leaves.
+  function automatic void follow_data_input();
+    int t;
+    bit pin_next, ready_expected;
+    int queue_next [2];
+    t = cyc - 2;
+    if (t < port_from) return;
+    if (t == port_from) begin
+      pin_full = 0;
+      queue_flits[CW] = 0;
+      queue_flits[CCW] = 0;
+    end
+
+    // Injections
+    for (int d = 0; d < 2; d++) begin
+      queue_next[d] = queue_flits[d];
+      if (injected[d][hx(t)]) begin
+        if (queue_flits[d] == 0)
+          fail($sformatf("flit injected in cycle %0d from the empty %s queue", t, d == CW ? "CW" : "CCW"));
+        else queue_next[d]--;
+      end
+    end
+
+    // Pin register
+    pin_next = pin_full;
+    if (pin_full && pin_route == OWN_STOP) pin_next = 0;
+    else if (pin_full && (queue_flits[pin_route] < DATA_QUEUE || injected[pin_route][hx(t)])) begin
+      pin_next = 0;
+      queue_next[pin_route]++;
+    end
+    if (port_taken[hx(t)]) begin
+      pin_next = 1;
+      pin_route = port_route[hx(t)];
+    end
+
+    ready_expected = (queue_next[CW] < DATA_QUEUE && queue_next[CCW] < DATA_QUEUE) ||
+                     (!pin_next && !port_ready[hx(t)]);
+    port_judged++;
+    if (!port_ready[hx(t + 1)]) port_low++;
+    if (queue_next[CW] == DATA_QUEUE || queue_next[CCW] == DATA_QUEUE) port_full++;
+    if (port_ready[hx(t + 1)] != ready_expected)
+      fail($sformatf("cl_din_ready %0b in cycle %0d, expected %0b: pin register %s, queues CW %0d CCW %0d, ready %0b before",
+                     port_ready[hx(t + 1)], t + 1, ready_expected, pin_next ? "full" : "empty", queue_next[CW],
+                     queue_next[CCW], port_ready[hx(t)]));
+    pin_full = pin_next;
+    queue_flits = queue_next;
+  endfunction
+
+  // =========================================================================
   // Ring output checks
   // =========================================================================
   function automatic void check_request_out(input int d, input logic ov, input logic [REQ_W-1:0] o);
@@ -647,6 +712,7 @@ module ibis_tile_tb;
 
     // Slot empty at the middle stage
     if (ov) begin
+      injected[d][hx(cyc - 2)] = 1;
       if (inj_expect[d].size() == 0) begin
         fail($sformatf("unexpected data flit injected, dir %0d: %h", d, o));
       end else begin
@@ -1154,6 +1220,8 @@ module ibis_tile_tb;
       din_held = 0;
       if (cyc >= window_start && cyc < window_end) win_din++;
       dest = cl_din[DH_DEST_HI:DH_DEST_LO];
+      port_taken[hx(cyc)] = 1;
+      port_route[hx(cyc)] = (dest == S) ? OWN_STOP : data_goes_cw(S, dest) ? CW : CCW;
       if (dest == S) error_event(ERROR_SELF_FLIT, cyc + 1);
       else begin
         inj_exp_t e;
@@ -1542,6 +1610,7 @@ module ibis_tile_tb;
     in_reset = cyc >= reset_start && cyc < reset_start + reset_length;
     if (cyc == reset_start) begin
       model_reset();
+      port_from = reset_start + reset_length;
       for (int c = cyc - 3; c <= cyc + 8; c++) clear_history(c);
       judge_from = cyc + 2;
       ring_quiet_until = reset_start + reset_length + 1;
@@ -1564,6 +1633,10 @@ module ibis_tile_tb;
 
     for (int k = 0; k < K_COUNTERS; k++) count_hist[k][hx(cyc)] = count[k];
     h_dout_v[hx(cyc)] = cl_dout_valid === 1'b1;
+    port_ready[hx(cyc)] = cl_din_ready === 1'b1;
+    port_taken[hx(cyc)] = 0;
+    injected[CW][hx(cyc - 2)] = 0;
+    injected[CCW][hx(cyc - 2)] = 0;
 
     // Copy of the order bits for the snoop in the first register stage
     if (h_snp_v[hx(cyc - 1)] && judge) begin
@@ -1581,6 +1654,7 @@ module ibis_tile_tb;
       check_snoop_out();
       check_slot_out();
       check_register_out();
+      follow_data_input();
     end
 
     drive_cluster(in_reset);
@@ -1745,6 +1819,8 @@ module ibis_tile_tb;
              test_name, seen_injects, seen_ejects, count[K_BOUNCES], max_laps, seen_marks, count[K_HOLES]);
     $display("run %s: retries %0d to %0d, order bits set %0d, cleared before delivery %0d", test_name,
              count[K_RETRIES_MIN], count[K_RETRIES_MAX], own_first_cases, and_cases);
+    $display("run %s: cl_din_ready judged in %0d cycles, low in %0d, a data queue full in %0d", test_name,
+             port_judged, port_low, port_full);
     $display("FIGURE cycles %0d", cyc);
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", fails);
@@ -2628,6 +2704,7 @@ module ibis_tile_tb;
     and_cases = 0;
     max_laps = 0;
     seen_hits = 0; seen_misses = 0; seen_marks = 0; seen_ejects = 0; seen_injects = 0; seen_requests = 0;
+    port_judged = 0; port_low = 0; port_full = 0;
     own_first_cases = 0;
     pkt_next = 0;
     pkt_pos = -1;
