@@ -382,6 +382,18 @@ module ibis_top_tb;
   int          seen_bounced  [NS];
   int          seen_reserved [NS];
 
+  // data input port, as far as the flits taken and delivered decide it
+  localparam int OWN_STOP = 2;
+  bit          port_up     [NS];      // cl_din_ready high once since the ring reset
+  bit          port_before [NS];      // cl_din_ready in the cycle before
+  bit          pin_maybe   [NS];      // the pin register may hold the last flit taken
+  int          pin_route   [NS];      // 0 CW, 1 CCW or OWN_STOP
+  int          pin_dest    [NS];
+  logic [5:0]  pin_seq     [NS];
+  int          pin_taken_at[NS];
+  int          port_open   [NS][2];   // flits taken and not yet delivered, by direction
+  int          ready_owed, ready_owed_pin;
+
   // ---------------------------------------------------------------------------
   // Filter model
   // ---------------------------------------------------------------------------
@@ -455,6 +467,11 @@ module ibis_top_tb;
       snp_hold[k] = 0;
       dout_hold[k] = 0;
       rdy_up[k] = 0;
+      port_up[k] = 0;
+      port_before[k] = 0;
+      pin_maybe[k] = 0;
+      port_open[k][0] = 0;
+      port_open[k][1] = 0;
       snoops_seen[k] = 0;
       cpl_seen[k] = 0;
       accepted_at[k] = 0;
@@ -546,11 +563,18 @@ module ibis_top_tb;
     bit cw;
     dp_pend[k] = 0;
     wake_din[k] = 0;
+    pin_maybe[k] = 1;
+    pin_taken_at[k] = cycle;
     if (dp_self[k]) begin
       dp_self[k] = 0;
+      pin_route[k] = OWN_STOP;
       return;
     end
     d = dp_dest[k];
+    pin_dest[k] = d;
+    pin_seq[k] = dp_seq[k];
+    pin_route[k] = ibis_ref_pkg::data_goes_cw(3'(k), 3'(d)) ? 0 : 1;
+    port_open[k][pin_route[k]]++;
     dt_busy[k][d][dp_seq[k]] = 1;
     dt_data[k][d][dp_seq[k]] = dp_data[k];
     dt_time[k][d][dp_seq[k]] = cycle;
@@ -867,10 +891,36 @@ module ibis_top_tb;
       fail($sformatf("stop %0d: flit from stop %0d seq %0d took %0d cycles (bound %0d)", k, s, seq, lat, dt_limit));
     dt_busy[s][k][seq] = 0;
     dt_outstanding--;
+    port_open[s][ibis_ref_pkg::data_goes_cw(3'(s), 3'(k)) ? 0 : 1]--;
+    if (pin_maybe[s] && pin_route[s] != OWN_STOP && pin_dest[s] == k && pin_seq[s] == seq) pin_maybe[s] = 0;
     delivered_from[s][k]++;
     seen_bounced[k] += int'(f[DH_BOUNCED]);
     seen_reserved[k] += int'(f[DH_RESERVED]);
     if (cycle >= win_start && cycle < win_end) w_dout[k]++;
+  endfunction
+
+  // cl_din_ready of stop k in this cycle. A queue holds at most the flits of
+  // its direction that were taken before the last one and not yet delivered.
+  function automatic void judge_data_input(input int k);
+    int queue_most [2];
+    bit pin_empty, queues_open;
+    for (int d = 0; d < 2; d++)
+      queue_most[d] = port_open[k][d] - int'(pin_maybe[k] && pin_taken_at[k] == cycle - 1 && pin_route[k] == d);
+    pin_empty = !pin_maybe[k];
+    queues_open = queue_most[0] < DATA_QUEUE && queue_most[1] < DATA_QUEUE;
+    if (port_up[k] && (queues_open || (pin_empty && !port_before[k]))) begin
+      ready_owed++;
+      if (!queues_open) ready_owed_pin++;
+      if (cl_din_ready[k] !== 1'b1)
+        fail($sformatf("stop %0d: cl_din_ready low, expected high: pin register %s, queues at most CW %0d CCW %0d, ready %0b before",
+                       k, pin_empty ? "empty" : "maybe full", queue_most[0], queue_most[1], port_before[k]));
+    end
+
+    // The last flit leaves the pin register once its queue has room
+    if (pin_maybe[k] && (pin_route[k] == OWN_STOP || port_open[k][pin_route[k]] - 1 < DATA_QUEUE)) pin_maybe[k] = 0;
+
+    port_before[k] = cl_din_ready[k] === 1'b1;
+    if (port_before[k]) port_up[k] = 1;
   endfunction
 
   function automatic void sample_stop(input int k);
@@ -907,6 +957,7 @@ module ibis_top_tb;
 
     if (req_vld[k] && cl_req_ready[k]) accept_request(k);
     if (rpt_vld[k] && cl_rpt_ready[k]) accept_report(k);
+    judge_data_input(k);
     if (din_vld[k] && cl_din_ready[k]) accept_flit(k);
     if (rsp_vld[k] && cl_rsp_ready[k]) answer_taken(k);
 
@@ -1493,6 +1544,8 @@ module ibis_top_tb;
     coll_same = 0;
     coll_done = 0;
     hog_done = 0;
+    ready_owed = 0;
+    ready_owed_pin = 0;
     w_completed = 0;
     w_counter_hits = 0;
     w_forced = 0;
@@ -1510,6 +1563,8 @@ module ibis_top_tb;
   task automatic finish_run();
     $display("NOTE order bits judged %0d, left open %0d; forward_all deliveries judged %0d",
              order_checked, order_skipped, fa_checked);
+    $display("NOTE cl_din_ready owed high in %0d stop cycles, %0d of them with the pin register empty after a low cycle",
+             ready_owed, ready_owed_pin);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
@@ -2295,6 +2350,40 @@ module ibis_top_tb;
     dt_limit = 3000;
   endtask
 
+  // Every other stop streams two stops on clockwise, so the stops between
+  // are victims whose CW slots all carry a stream. Two flits fill a victim's
+  // CW queue, and while they wait for a mark the victim sends single CCW
+  // flits two stops back. Each passes the pin register at once, so
+  // cl_din_ready must rise in the cycle after every low one.
+  task automatic ready_rounds();
+    for (int round = 0; round < 2; round++) begin
+      int owed;
+      owed = ready_owed_pin;
+      for (int k = 0; k < NS; k++)
+        if (k % 2 != round) begin
+          dest_list[k][0] = wrap(k + 2);
+          dest_count[k] = 1;
+          dest_turn[k] = 0;
+          din_rate[k] = 1000;
+        end
+      traffic_on = 1;
+      repeat (40) @(posedge ring_clk);
+      for (int n = 0; n < 2; n++) begin
+        for (int k = round; k < NS; k += 2) force_dest[k] = wrap(k + 1);
+        wait_scripts(100);
+      end
+      for (int n = 0; n < 3; n++) begin
+        repeat (6) @(posedge ring_clk);
+        for (int k = round; k < NS; k += 2) force_dest[k] = wrap(k - 2);
+        wait_scripts(100);
+      end
+      for (int k = 0; k < NS; k++) din_rate[k] = 0;
+      drain(1000);
+      if (ready_owed_pin == owed)
+        fail($sformatf("ready round %0d: no victim was owed a rise of cl_din_ready after a low cycle", round));
+    end
+  endtask
+
   // Filter counters of every stop, credits of every txn, and the data path
   // under bounces and starvation.
   task automatic test_sweep();
@@ -2316,6 +2405,7 @@ module ibis_top_tb;
       begin
         bounce_census();
         starve_rounds();
+        ready_rounds();
         for (int k = 0; k < NS; k++) ru_step[k] = 0;
         traffic_on = 1;
         wait_scripts(1000);
