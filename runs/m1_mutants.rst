@@ -146,3 +146,87 @@ addresses, and that node sets done. A ring reset clears the master and the
 eight nodes in the same cycle, and the return stages are cleared before any
 of their bytes reaches the master. A monitor on the master saw done set in
 every packet of the twelve top runs. The top's mutant check was not rerun.
+
+6 Ready rule of the data input port
+===================================
+
+The interface now gives the rule that mutants 3 and 9 change (section 4.6).
+A flit taken on ``cl_din`` in cycle c is in the pin register from cycle
+c + 1, and moves on to the CW or CCW queue of ``DATA_QUEUE`` (2) flits in the
+first cycle in which that queue holds fewer than ``DATA_QUEUE`` flits or
+injects one. ``cl_din_ready`` is high in every cycle in which both queues
+hold fewer than ``DATA_QUEUE`` flits, and in every cycle in which the pin
+register is empty and ready was low in the cycle before. In any other cycle
+it is low. This is what the RTL does, and the RTL is unchanged.
+
+The tile bench follows the pin register and both queues from the transfers
+on ``cl_din`` and the injections on the ring-out pins, two cycles behind, and
+judges ready in every cycle out of reset, high and low. The top bench sees no
+injection, so it judges only the cycles in which the pins prove that ready
+must be high. A queue holds at most the flits of its direction that were
+taken and not yet delivered, and the last flit taken has left the pin
+register once that count, without the flit itself, is below ``DATA_QUEUE``.
+The sweep run gained two ready rounds. In each, every other stop streams
+clockwise two stops on, and each stop between takes two CW flits, which
+fill its CW queue, and then sends single CCW flits two stops back.
+
+Each mutant was planted by hand in a copy of the RTL and run under Poppy.
+Mutant 9 was given a condition on ``stop_id``, so that it acts at stop 1
+alone, as in the draw. The results are given in the following table.
+
+=========================  =====  ===================================================
+RTL                        Bench  Runs that failed
+=========================  =====  ===================================================
+unchanged                  tile   none of 12
+unchanged                  top    none of 12
+mutant 3                   tile   random (seeds 1 to 3), bounce, reset, starve
+mutant 9, stop 1           top    random (seeds 1 to 3), ring_reset, sweep
+=========================  =====  ===================================================
+
+The first failure of the tile's starve run and of the top's sweep run read:
+
+.. code-block:: text
+
+   tile +test=starve, mutant 3
+   BENCH FAIL cycle 148: cl_din_ready 0 in cycle 147, expected 1: pin register empty, queues CW 2 CCW 0, ready 0 before
+   top +test=sweep, mutant 9 at stop 1
+   ERROR cycle 1448 (1034229): stop 1: cl_din_ready low, expected high: pin register empty, queues at most CW 2 CCW 1, ready 0 before
+
+On the RTL the starve run reads ready low in 93 of its 1,488 judged cycles.
+Sign-off's function checks were then run at commit ``64b62b8`` (M7 for the
+tile, M8 for the top). Both benches pass under Verilator, and the scores
+are given in the following table.
+
+=====  =========  ==========  ========
+Run    Level      All         Control
+=====  =========  ==========  ========
+M6     ibis_tile  29 of 30    19 of 20
+M7     ibis_tile  30 of 30    19 of 20
+M4     ibis_top   29 of 30    19 of 20
+M8     ibis_top   30 of 30    19 of 20
+=====  =========  ==========  ========
+
+.. code-block:: text
+
+   ibis_tile  PASS  bench     15 of 15 items passed, 88 s
+              PASS  coverage  3 of 3 items passed, 88 s
+              PASS  mutants   2 of 2 items passed, 250 s
+                    note: survivor 107 (control): rtl/ibis_rsp_table.sv:118
+   ibis_top   PASS  bench     16 of 16 items passed, 365 s
+              PASS  coverage  3 of 3 items passed, 394 s
+              PASS  mutants   2 of 2 items passed, 1387 s
+                    note: survivor 99 (control): rtl/ibis_reg_master.sv:313
+
+Sign-off's draw at the top again held mutant 9 at stop 1, and its first
+random run caught it. The survivors left, mutant 107 of the tile and mutant
+99 of the top, are those of section 5, which cannot change an output.
+
+The same two changes made in every instance also fail the other bench under
+Poppy: mutant 9's in the tile's random, bounce and reset runs, and mutant
+3's in the top's sweep and first random run, the only top runs tried with
+it.
+
+The top bench judges no cycle in which ready must be low, and in the
+workload, bounce and hog runs it never decides the pin register's clause.
+The request port's ``cl_req_ready`` is built in the same way as
+``cl_din_ready``, and the interface gives no rule for it yet.

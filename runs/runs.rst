@@ -198,6 +198,10 @@ G21    ca1129b   sign-off routing, top T17, -j 8                  passes: 6 of 6
 M5     3040958   sign-off bench and mutants, tile                 mutants 29 of 30, 17 of 20
 M6     7d5048c   sign-off bench and mutants, tile, with           mutants 29 of 30, 19 of 20
                  +test=reservation
+M7     64b62b8   sign-off function checks, tile, with the ready   mutants 30 of 30, 19 of 20
+                 rule of the data input port
+M8     64b62b8   sign-off function checks, top, with the ready    mutants 30 of 30, 19 of 20
+                 rule and the sweep's ready rounds
 P7     6edc911   virus activity of both levels on the final       tile 55.09 mW (68.87 mW at 1.25 times), top
                  netlists of T17 (CI), power at TT over the       607.98 mW with the tiles (759.97 mW); the
                  steady window                                    top's report was written at e75ecac
@@ -219,7 +223,7 @@ H1     e75ecac   make handoff on the build of T17                 51 files; the 
 
 - `Tile size <s2_tile_size.rst>`_ (S1, S2, P3)
 - `Top reset distribution <p5_top_reset.rst>`_ (P4, P5)
-- `Benches and mutants <m1_mutants.rst>`_ (B1, M1 to M6)
+- `Benches and mutants <m1_mutants.rst>`_ (B1, M1 to M8)
 - `First pass to GDS and sign-off <r2_first_pass.rst>`_ (R2, T1, Q2, V1, F1, I1, G1, G2)
 - `Cluster ports and the top's tree <r3_cluster_ports.rst>`_ (R3 to R6, T2 to T6, A1, C1, G3, G4, F2,
   F3, I2, I3, V2, V3, G5, G6)
