@@ -55,9 +55,10 @@ release notes:
   pins as 1.64% against 1.6% (run I9).
 - The tile's flow reads setup -2.2 ps at SS where sign-off reads +2.3 ps
   (`ibis_tile_finish_setup`).
-- Two mutants survive at each level. Two of them change only when
-  `cl_din_ready` rises, for which the interface gives no rule
-  ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- One mutant survives at each level, and neither can change an output
+  (runs M7 and M8, [runs/m1_mutants.rst](runs/m1_mutants.rst)). The
+  hand-off notes and release notes of H1 still give the two earlier
+  survivors of `cl_din_ready`, whose rule the interface now states.
 - The leaves of the top's tree spread over 23 ps at SS, and the trunk still
   steps around the spine's via stacks. The instance maps of the static drop
   are drawn at virus power only.
