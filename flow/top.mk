@@ -39,11 +39,13 @@ TOP_TILE_LIBS := $(CORNERS:%=$(BUILD)/ibis_tile/views/ibis_tile_%.lib)
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_BUILD)/synth/ibis_top.v $(TOP_VIEWS) FORCE
 	@$(call stamp,$< $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/floorplan.tcl)
 
-$(TOP_BUILD)/scan/inputs.sha: $(TOP_BUILD)/floorplan/ibis_top.def FORCE
-	@$(call stamp,$< $(TOP_SETTINGS) flow/top/scan.tcl)
+# Each database holds the tile's abstract, which its DEF does not show, so
+# every stage up to the one that reads the views again stamps them too.
+$(TOP_BUILD)/scan/inputs.sha: $(TOP_BUILD)/floorplan/ibis_top.def $(TOP_VIEWS) FORCE
+	@$(call stamp,$< $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/scan.tcl)
 
-$(TOP_BUILD)/pdn/inputs.sha: $(TOP_BUILD)/scan/ibis_top.def FORCE
-	@$(call stamp,$< $(TOP_SETTINGS) flow/top/pdn.tcl)
+$(TOP_BUILD)/pdn/inputs.sha: $(TOP_BUILD)/scan/ibis_top.def $(TOP_VIEWS) FORCE
+	@$(call stamp,$< $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/pdn.tcl)
 
 $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/pdn/ibis_top.def FORCE
 	@$(call stamp,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl)
