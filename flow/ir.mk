@@ -2,7 +2,8 @@
 # ir.mk : static drop of the tile and of both levels together
 # ============================================================================
 
-# tile-ir               finished tile at virus power, fed at the top's M7 straps
+# tile-ir               finished tile at the virus window's power, fed at the
+#                       top's M7 straps
 # top-ir-levels         top drop at the virus power of the tiles and of the
 #                       top's cells, added to the tile's own at every copy,
 #                       with a map of each copy
@@ -14,10 +15,6 @@ IR_TILE      := $(BUILD)/ibis_tile
 IR_TOP       := $(BUILD)/ibis_top
 TOP_STAGE    ?= finish
 ACTIVITY_DIR ?= $(BUILD)/activity
-# Toggle rate of the tile's data nets a ring cycle. At 0.2 the tile draws
-# what sign-off's power check measures on the workload run (41.4 mW against
-# 41.6 mW), where every net toggling each cycle gives 119 mW.
-IR_ACTIVITY ?= 0.2
 IR_LEVELS   := scripts/ir_levels.py
 
 # Both analyses read the databases as they stand, so that no layout stage
@@ -28,8 +25,8 @@ top-ir-levels: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
 	$(PINNED) python3 $(IR_LEVELS) check $(IR_TILE)/ir $(IR_TOP)/ir $(IR_TOP)/ir --pending signoff/pending
 
 $(IR_TILE)/ir/ibis_tile.ir: $(IR_TILE)/finish/ibis_tile.odb $(IR_TILE)/finish/ibis_tile.spef \
-                            flow/tile/ir.tcl flow/settings/asap7.tcl flow/settings/ibis_tile.tcl flow/top/settings.tcl
-	$(call layout,flow/tile/ir.tcl,$(@D)/ir.log,BUILD_DIR=$(IR_TILE) IR_ACTIVITY=$(IR_ACTIVITY))
+                            $(ACTIVITY_DIR)/ibis_tile.saif flow/tile/ir.tcl flow/settings/asap7.tcl flow/settings/ibis_tile.tcl flow/top/settings.tcl
+	$(call layout,flow/tile/ir.tcl,$(@D)/ir.log,BUILD_DIR=$(IR_TILE) IR_SAIF=$(ACTIVITY_DIR)/ibis_tile.saif)
 
 $(IR_TOP)/ir/tiles.csv: $(IR_TOP)/$(TOP_STAGE)/ibis_top.odb $(IR_TOP)/pdn/VDD.feeds.csv $(IR_TOP)/pdn/VSS.feeds.csv \
                         $(ACTIVITY_DIR)/ibis_top.saif $(ACTIVITY_DIR)/ibis_tile_power.rpt flow/top/ir.tcl flow/top/settings.tcl

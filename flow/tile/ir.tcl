@@ -22,12 +22,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # Virus power
 # ----------------------------------------------------------------------------
 
-# Every data net toggles once a ring_clk cycle (IR_ACTIVITY 1.0). Clock
-# nets keep their two edges a cycle, and gated clocks count as clocks, so
-# every clock gate is open.
-set activity 1.0
-if {[info exists ::env(IR_ACTIVITY)]} { set activity $::env(IR_ACTIVITY) }
-set_power_activity -global -activity $activity -duty 0.5
+# The virus window's activity on the final netlist, as the top's analysis
+# takes it for each copy
+set activity $::env(IR_SAIF)
+read_saif -scope ibis_tile_tb/dut $activity
+with_output_to_variable annotation { report_activity_annotation }
+if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated] ||
+    ![regexp {saif\s+(\d+)} $annotation -> annotated]} {
+  error "ir: activity annotation not understood:\n$annotation"
+}
+if {$unannotated > 0.01 * ($annotated + $unannotated)} {
+  error "ir: $unannotated of [expr {$annotated + $unannotated}] pins have no activity from $activity"
+}
 
 report_power > $ir_dir/$design.power.rpt
 set power [lindex [sta::design_power [sta::cmd_scene]] 3]
@@ -93,7 +99,7 @@ proc write_feeds {file net_name offset level} {
 # Drop on each rail
 # ----------------------------------------------------------------------------
 
-set figures [list power_mw [format %.2f [expr {1000 * $power}]] activity $activity \
+set figures [list power_mw [format %.2f [expr {1000 * $power}]] activity [file tail $activity] \
                supply_volts $supply_volts feed_offsets $feed_offsets]
 
 foreach {net_name level first} [list VDD $supply_volts 0.0 VSS 0.0 $m7_pair_gap] {
