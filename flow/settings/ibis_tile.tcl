@@ -53,9 +53,9 @@ set synchronizer_heads {*sync*first_stage*}
 # Power grid
 # ----------------------------------------------------------------------------
 
-# The south band holds the ring stations. Above it, the ring's stage buses
-# run west to east on M4 and M6 over the filter banks, so M6 straps are
-# sparse there.
+# The south band holds the ring stations, with M6 straps at half the pitch.
+# Above it the ring's stage buses run west to east on M4 and M6 over the
+# filter banks, between straps at the kit's pitch.
 set south_band      0.33
 set bus_band        0.66
 set rail_width      0.018
@@ -70,7 +70,7 @@ set m6_spacing      0.096
 set m6_offset       0.513
 set m6_pitch        5.4
 set m6_south_pitch  2.7
-set m6_bus_pitch    10.8
+set m6_bus_pitch    5.4
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -58,17 +58,16 @@ if {[llength $clock_cells] == 0} {
 # Feed points
 # ----------------------------------------------------------------------------
 
-# The M6 pins are fed where the top's M7 straps cross them, VDD and VSS
-# straps half a pitch apart. The tile pitch is no multiple of the M7 pitch,
-# so each copy sees the straps at its own offset: the grid is solved at
-# feed_offsets offsets across one pitch, and each pin keeps its worst
-# voltage.
+# The M6 pins are fed where the top's M7 pairs cross them over the tile.
+# The grid is solved at feed_offsets offsets across one pair pitch, and each
+# pin keeps its worst voltage, which leaves out the extra straps beside the
+# tile's middle.
 set top_settings [interp create]
 $top_settings eval {
   source flow/settings/asap7.tcl
   source flow/top/settings.tcl
 }
-foreach name {m7_pitch m7_width m7_pair_gap supply_volts} {
+foreach name {m7_tile_pitch m7_width m7_pair_gap supply_volts} {
   set $name [$top_settings eval [list set $name]]
 }
 interp delete $top_settings
@@ -76,7 +75,7 @@ set feed_offsets 8
 
 # Writes a source file for one net and offset, returns its point count
 proc write_feeds {file net_name offset level} {
-  global block dbu m7_pitch m7_width
+  global block dbu m7_tile_pitch m7_width
   set target [open $file w]
   set count 0
   foreach pin [[$block findBTerm $net_name] getBPins] {
@@ -84,7 +83,7 @@ proc write_feeds {file net_name offset level} {
       set left  [expr {[$box xMin] / double($dbu)}]
       set right [expr {[$box xMax] / double($dbu)}]
       set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      for {set x $offset} {$x < $right} {set x [expr {$x + $m7_pitch}]} {
+      for {set x $offset} {$x < $right} {set x [expr {$x + $m7_tile_pitch}]} {
         if {$x <= $left} continue
         puts $target [format "%.3f,%.3f,%.3f,%.3f" $x $y $m7_width $level]
         incr count
@@ -108,7 +107,7 @@ foreach {net_name level first} [list VDD $supply_volts 0.0 VSS 0.0 $m7_pair_gap]
   set spread {}
 
   for {set step 0} {$step < $feed_offsets} {incr step} {
-    set offset [expr {fmod($first + $step * $m7_pitch / $feed_offsets, $m7_pitch)}]
+    set offset [expr {fmod($first + $step * $m7_tile_pitch / $feed_offsets, $m7_tile_pitch)}]
     set feeds  $ir_dir/feeds/$net_name.$step.vsrc
     set points [write_feeds $feeds $net_name $offset $level]
     if {$points == 0} {

@@ -32,8 +32,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 
-# M6 straps in three bands: dense over the ring stations, sparse where the
-# stage buses cross on M6, and the kit's pitch over the rest of the banks.
+# M6 straps in three bands: dense over the ring stations, then the bus band
+# where the stage buses cross on M6, and the rest of the banks.
 set south_top [expr {$south_band * $core_h}]
 set bus_top   [expr {$bus_band * $core_h}]
 set south_straps [expr {int(($south_top - $m6_offset) / $m6_south_pitch) + 1}]
@@ -56,29 +56,28 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
-# South and bus band M5 straps
+# Second set of M5 straps
 # ----------------------------------------------------------------------------
 
-# pdngen draws straps over the whole core, so the extra M5 straps over the
-# ring stations and the stage buses are copies of the grid's own, moved east
-# by the south pitch and cut at the bus band's top. Over the buses the M6
-# straps are sparse, and without these the drop there was 0.85% at virus
-# power. A second pass over the existing wires adds their vias.
+# pdngen draws straps at one pitch, so the second set, which halves the M5
+# pitch over the whole tile, is a copy of the grid's own moved east by half
+# a pitch. With the second set over the ring stations and the buses alone,
+# the tile's own drop at its clock leaves was 1.10% at the virus window's
+# power (run I11). A second pass over the existing wires adds their vias.
 set m5        [[ord::get_db_tech] findLayer M5]
 set m5_track  [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 2]
 set shift     [expr {int(round($m5_south_pitch * $dbu / $m5_track)) * $m5_track}]
-set band_top  [expr {[$core yMin] + int($bus_band * [$core dy])}]
 set m5_extra  0
 foreach name {VDD VSS} {
   set swire [lindex [[$block findNet $name] getSWires] 0]
   set spans {}
   foreach box [$swire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $m5} { lappend spans [list [$box xMin] [$box xMax] [$box yMin]] }
+    if {![$box isVia] && [$box getTechLayer] eq $m5} { lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
   }
   foreach span $spans {
-    lassign $span left right bottom
+    lassign $span left right bottom top
     if {$right + $shift > [$core xMax]} continue
-    odb::dbSBox_create $swire $m5 [expr {$left + $shift}] $bottom [expr {$right + $shift}] $band_top STRIPE
+    odb::dbSBox_create $swire $m5 [expr {$left + $shift}] $bottom [expr {$right + $shift}] $top STRIPE
     incr m5_extra
   }
 }
@@ -89,7 +88,7 @@ add_pdn_connect -grid existing_grid -layers {M2 M5}
 add_pdn_connect -grid existing_grid -layers {M5 M6}
 pdngen
 
-puts [format "pdn: M6 pairs %d south (%.1f um), %d over the buses, %d north; %d M5 straps added south and over the buses" \
+puts [format "pdn: M6 pairs %d south (%.1f um), %d over the buses, %d north; %d M5 straps added" \
         $south_straps $m6_south_pitch $bus_straps $north_straps $m5_extra]
 
 # ----------------------------------------------------------------------------

@@ -101,17 +101,32 @@ incr straps [m7_straps VDD [expr {$spine_vdd + $m7_pitch / 2}] $spine_m7_width $
 incr straps [m7_straps VDD 0 $m7_width $tile_y $top]
 incr straps [m7_straps VSS [expr {-$m7_pair_gap}] $m7_width $tile_y $top]
 
-# VSS straps beside each tile's VDD strap, over the tile only
+# Straps of both nets beside each tile's middle, and pairs between those of
+# the pitch, over the tile only
 set half [expr {[dbu $m7_width] / 2}]
+set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
 set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
+set steps [expr {int(round($m7_pitch / $m7_tile_pitch))}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_cell} continue
   set box [$inst getBBox]
   set tile_middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach offset $tile_m7_vss {
-    set center [expr {$tile_middle + [dbu $offset]}]
-    odb::dbSBox_create $vss_wire $m7 [expr {$center - $half}] [$box yMin] [expr {$center + $half}] [$box yMax] STRIPE
-    incr straps
+  foreach {wire offsets} [list $vdd_wire $tile_m7_vdd $vss_wire $tile_m7_vss] {
+    foreach offset $offsets {
+      set center [expr {$tile_middle + [dbu $offset]}]
+      odb::dbSBox_create $wire $m7 [expr {$center - $half}] [$box yMin] [expr {$center + $half}] [$box yMax] STRIPE
+      incr straps
+    }
+  }
+  set reach [expr {-(([$box xMax] - [$box xMin]) / 2) / [dbu $m7_tile_pitch]}]
+  for {set step $reach} {$step <= -$reach} {incr step} {
+    if {$step % $steps == 0 || abs($step) <= 1} continue
+    set center [expr {$tile_middle + $step * [dbu $m7_tile_pitch]}]
+    set vss_center [expr {$center - [dbu $m7_pair_gap]}]
+    if {$vss_center - $half < [$box xMin] || $center + $half > [$box xMax]} continue
+    odb::dbSBox_create $vdd_wire $m7 [expr {$center - $half}] [$box yMin] [expr {$center + $half}] [$box yMax] STRIPE
+    odb::dbSBox_create $vss_wire $m7 [expr {$vss_center - $half}] [$box yMin] [expr {$vss_center + $half}] [$box yMax] STRIPE
+    incr straps 2
   }
 }
 

@@ -71,13 +71,19 @@ set rail_width   0.018
 set rail_pitch   0.54
 # M7 pairs repeat 16 times a tile pitch. Over the tiles the VDD strap of
 # each pair stands on the tiles' middles, with its VSS strap m7_pair_gap to
-# the west, centre to centre, and more VSS straps at tile_m7_vss from each
-# middle. Over the spine the pairs are spine_m7_pair_gap apart and astride
+# the west, centre to centre, and more straps at tile_m7_vdd and
+# tile_m7_vss from each middle. Over the spine the pairs are spine_m7_pair_gap apart and astride
 # the middle line, with a thinner pair halfway between.
 set m7_width           0.544
 set m7_pitch           10.368
 set m7_pair_gap        0.688
-set tile_m7_vss        {0.688 1.376 -1.376}
+# Over the tiles M7 carries no signal, so the pairs repeat at a quarter of
+# the pitch, and near each middle the nets alternate at m7_pair_gap. More V6
+# arrays then take each pin's current up from M6 close to the tile's middle,
+# where sign-off draws it.
+set m7_tile_pitch      2.592
+set tile_m7_vdd        {1.376 -1.376 2.752 -2.752}
+set tile_m7_vss        {0.688 2.064 -2.064}
 set spine_m7_pair_gap  1.2
 set spine_m7_width     0.288
 # Narrow M8 straps need only the minimum spacing, so more of the layer
