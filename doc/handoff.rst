@@ -302,44 +302,45 @@ any cell and 2% at any clock buffer, both levels together (*ibis-rs
 specification*, section 10.1).
 
 The static drop of both levels at each tile instance is given in the following
-table, at the virus window's power (55.1 mW a tile, run I9) and at 1.25 times
+table, at the virus window's power (55.1 mW a tile, run I11) and at 1.25 times
 it, in percent of 0.7 V. The bump offset is the instance's lower-left corner
 from the nearest bump site below and to its left, in um. Each figure adds the
-tile's own drop to the top's at the tile's pins. The limits are 3% at any cell
-and 2% at a clock cell at 1.25 times virus power.
+tile's own drop, at the virus window's activity, to the top's at the tile's
+pins. The limits are 3% at any cell and 2% at a clock cell at 1.25 times virus
+power.
 
 =========  ===  ===========  ========  ==========  =========  ===========  ============================
 Instance   Net  Offset       Any cell  Clock cell  Any 1.25x  Clock 1.25x  Worst clock cell
 =========  ===  ===========  ========  ==========  =========  ===========  ============================
-u_tile_0   VDD  35.1, 24.5      1.78%       1.78%      2.22%        2.22%  ``clkbuf_leaf_102_ring_clk``
-u_tile_0   VSS  35.1, 24.5      1.20%       1.20%      1.50%        1.50%  ``clkbuf_3_1__f_ring_clk``
-u_tile_1   VDD  1.0, 24.5       1.36%       1.36%      1.70%        1.70%  ``clkbuf_leaf_102_ring_clk``
-u_tile_1   VSS  1.0, 24.5       1.28%       1.28%      1.60%        1.60%  ``clkbuf_3_1__f_ring_clk``
-u_tile_2   VDD  6.9, 24.5       1.49%       1.49%      1.86%        1.86%  ``clkbuf_leaf_102_ring_clk``
-u_tile_2   VSS  6.9, 24.5       1.24%       1.24%      1.55%        1.55%  ``clkbuf_3_1__f_ring_clk``
-u_tile_3   VDD  12.8, 24.5      1.63%       1.63%      2.04%        2.04%  ``clkbuf_leaf_102_ring_clk``
-u_tile_3   VSS  12.8, 24.5      1.70%       1.70%      2.13%        2.13%  ``clkbuf_leaf_102_ring_clk``
-u_tile_4   VDD  18.7, 24.5      2.01%       1.98%      2.51%        2.47%  ``clkbuf_leaf_102_ring_clk``
-u_tile_4   VSS  18.7, 24.5      1.80%       1.80%      2.25%        2.25%  ``clkbuf_leaf_102_ring_clk``
-u_tile_5   VDD  24.6, 24.5      2.15%       2.06%      2.68%        2.58%  ``clkbuf_leaf_102_ring_clk``
-u_tile_5   VSS  24.6, 24.5      1.74%       1.75%      2.18%        2.18%  ``clkbuf_leaf_102_ring_clk``
-u_tile_6   VDD  30.4, 24.5      2.06%       1.96%      2.58%        2.45%  ``clkbuf_leaf_99_ring_clk``
-u_tile_6   VSS  30.4, 24.5      1.45%       1.45%      1.81%        1.81%  ``clkbuf_leaf_102_ring_clk``
-u_tile_7   VDD  36.3, 24.5      1.85%       1.77%      2.31%        2.21%  ``clkbuf_leaf_102_ring_clk``
-u_tile_7   VSS  36.3, 24.5      1.21%       1.21%      1.52%        1.52%  ``clkbuf_leaf_102_ring_clk``
+u_tile_0   VDD  35.1, 24.5      2.07%       2.04%      2.59%        2.55%  ``clkbuf_leaf_102_ring_clk``
+u_tile_0   VSS  35.1, 24.5      1.57%       1.44%      1.97%        1.80%  ``clkbuf_leaf_101_ring_clk``
+u_tile_1   VDD  1.0, 24.5       1.64%       1.63%      2.05%        2.03%  ``clkbuf_leaf_102_ring_clk``
+u_tile_1   VSS  1.0, 24.5       1.67%       1.56%      2.08%        1.95%  ``clkbuf_leaf_99_ring_clk``
+u_tile_2   VDD  6.9, 24.5       1.78%       1.76%      2.23%        2.20%  ``clkbuf_leaf_102_ring_clk``
+u_tile_2   VSS  6.9, 24.5       1.62%       1.57%      2.03%        1.96%  ``clkbuf_leaf_102_ring_clk``
+u_tile_3   VDD  12.8, 24.5      1.92%       1.89%      2.40%        2.37%  ``clkbuf_leaf_102_ring_clk``
+u_tile_3   VSS  12.8, 24.5      2.05%       2.05%      2.56%        2.56%  ``clkbuf_leaf_102_ring_clk``
+u_tile_4   VDD  18.7, 24.5      2.31%       2.24%      2.88%        2.80%  ``clkbuf_leaf_102_ring_clk``
+u_tile_4   VSS  18.7, 24.5      2.14%       2.14%      2.68%        2.68%  ``clkbuf_leaf_102_ring_clk``
+u_tile_5   VDD  24.6, 24.5      2.44%       2.33%      3.05%        2.91%  ``clkbuf_leaf_102_ring_clk``
+u_tile_5   VSS  24.6, 24.5      2.09%       2.09%      2.61%        2.61%  ``clkbuf_leaf_102_ring_clk``
+u_tile_6   VDD  30.4, 24.5      2.36%       2.25%      2.95%        2.81%  ``clkbuf_leaf_99_ring_clk``
+u_tile_6   VSS  30.4, 24.5      1.79%       1.79%      2.24%        2.24%  ``clkbuf_leaf_102_ring_clk``
+u_tile_7   VDD  36.3, 24.5      2.15%       2.04%      2.68%        2.55%  ``clkbuf_leaf_102_ring_clk``
+u_tile_7   VSS  36.3, 24.5      1.56%       1.56%      1.95%        1.95%  ``clkbuf_leaf_102_ring_clk``
 =========  ===  ===========  ========  ==========  =========  ===========  ============================
 
-Every instance meets 3% at any cell at 1.25 times virus power, and nine of
-the sixteen rails miss 2% at a clock cell. The worst is ``u_tile_5`` on VDD,
-2.58% at ``clkbuf_leaf_102_ring_clk``.
+``u_tile_5`` misses 3% on VDD at its worst cell, at 3.05%, and twelve of the
+sixteen rails miss 2% at a clock cell. The worst is ``u_tile_5`` on VDD,
+2.91% at ``clkbuf_leaf_102_ring_clk``. The figures of run I9, which these
+replace, took the tile's own drop at a uniform toggle rate that gave 42.2 mW
+and read every instance within 3%.
 
 8 Results
 =========
 
-The figures below are those of build T17, the candidate for release 1.0,
-each with its run in *ibis-rs run register*. The top's timing figures were
-read by run G16 on the same layout and constraints, and the whole run G23
-passed its slack check again. Timing at sign-off and by the project's flat run is
+The figures below are those of build T17, release 1.0, each with its run in
+*ibis-rs run register*. Timing at sign-off and by the project's flat run is
 given in the following table. Setup is at SS and hold at FF.
 
 =======  =======  ================================  ===========================  ==========
@@ -348,9 +349,9 @@ Level    Mode     Setup at SS                       Hold at FF                  
 tile     func     +2.3 ps                           +7.1 ps                      G24
 tile     capture  +2.3 ps                           +7.1 ps                      G24
 tile     shift    +9.29 ns                          +7.1 ps                      G24
-top      func     +19.9 ps                          +4.5 ps                      G16, G23
-top      capture  +19.9 ps                          +4.5 ps                      G16, G23
-top      shift    +181.6 ps                         +4.5 ps                      G16, G23
+top      func     +19.9 ps                          +4.5 ps                      G25
+top      capture  +19.9 ps                          +4.5 ps                      G25
+top      shift    +181.6 ps                         +4.5 ps                      G25
 flat     func     +5.0 ps                           +1.3 ps                      F7
 flat     capture  +5.0 ps                           +1.3 ps                      F7
 flat     shift    +181.6 ps                         +1.3 ps                      F7
@@ -373,11 +374,11 @@ die                         156.2 x 64.0 um      1,347.7 x 150.7 um             
 utilization after routing   72.6%                                                G24
 power, workload run at TT   49.3 mW a tile                                       G24
 power, virus window at TT   55.1 mW              608.0 mW with the tiles         P7
-static drop at sign-off     0.75% VDD, 0.73%     1.446% VDD, 1.563% VSS          G24, G23
+static drop at sign-off     0.75% VDD, 0.73%     1.446% VDD, 1.563% VSS          G24, G25
                             VSS
-clock cells' drop, virus    0.91%, own           2.06% with the tile's own, at   I9
+clock cells' drop, virus    1.10%, own           2.33% with the tile's own, at   I11
 window's power                                   ``u_tile_5``
-snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G24, G23
+snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G24, G25
                             cycles
 ==========================  ===================  ==============================  ==========
 
@@ -391,16 +392,21 @@ table.
 Item                        Figure                                                              Run
 ==========================  ==================================================================  ====
 tile setup, flow reports    -2.2 ps at SS on ``cw_out_data``, where sign-off reads +2.3 ps      R7
-drop at clock cells         2.06% at ``clkbuf_leaf_102_ring_clk`` of ``u_tile_5`` on VDD,       I9
+drop at clock cells         2.33% at ``clkbuf_leaf_102_ring_clk`` of ``u_tile_5`` on VDD,       I11
                             against 1.6%
 ==========================  ==================================================================  ====
 
 The block has these further limitations.
 
+- The virus IR requirement is not met on this build: ``u_tile_5`` reads
+  3.05% on VDD at its worst cell at 1.25 times virus power (section 7). The
+  maps of each instance in the folder were drawn by run I9, with the tile's
+  own drop at 42.2 mW instead of the window's 55.1 mW.
+
 - Sign-off's power averages the whole workload run, 49.3 mW a tile, which is
   11% below the 55.1 mW of the virus window. At the window's power the
   project's IR script reads the top's drop at the tiles' pins as 1.64%
-  against 1.6% (run I9). The maps of each instance are drawn at the window's
+  against 1.6% (run I11). The maps of each instance are drawn at the window's
   power only. The drop is linear in the current, so 1.25 times virus power
   gives 1.25 times each figure, but no map at that power is drawn. On the same layout and at sign-off's power the
   script read 0.7 to 4.0% below sign-off at every tile (T11).

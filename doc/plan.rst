@@ -715,20 +715,21 @@ pads carries about 20 mA at 1.25 times virus power.
 10.3 Grid
 ---------
 
-The tile grid has M1 rails with M2 followpins and straps on M5 and M6, denser
-over the south band. The M6 straps are the tile's supply pins, and their pitch
-leaves the stage buses of section 8.3 their tracks. The top's straps are
-given in the following table.
+The tile grid has M1 rails with M2 followpins, M5 straps at 2.7 um and M6
+straps at 5.4 um, and at 2.7 um over the south band. The M6 straps are the
+tile's supply pins, and their pitch leaves the stage buses of section 8.3
+their tracks. The top's straps are given in the following table.
 
 =====  ==========  ===========  ==================================================
 Layer  Width (um)  Pitch (um)   Placement
 =====  ==========  ===========  ==================================================
 M1/M2  0.018       0.54         rails of the spine's rows
-M7     0.544       10.368       over the tiles, a VDD strap on every tile's
-                                middle and a VSS strap 0.688 um west of it,
-                                centre to centre
-M7     0.544       over tiles   three more VSS straps at -1.376, +0.688 and
-                                +1.376 um from each tile's middle
+M7     0.544       2.592        over the tiles, a VDD strap on every tile's
+                                middle and at each pitch from it, and a VSS
+                                strap 0.688 um west of each, centre to centre
+M7     0.544       over tiles   beside each tile's middle, VSS at +0.688 and
+                                +/-2.064 um and VDD at +/-1.376 and +/-2.752
+                                um, in place of the pairs at +/-2.592 um
 M7     0.544       10.368       over the spine, a VSS and a VDD strap 1.2 um
                                 apart, astride the tiles' middle lines
 M7     0.288       10.368       spine only, halfway between the pairs above
@@ -739,8 +740,9 @@ M9     4.0         10.0         a VDD and a VSS strap 1 um apart
 The tile pitch of 165.888 um is exactly 16 M7 pitches, so every strap stands
 at the same place against each of the eight tiles. Sign-off draws a tile's
 whole current at the middle of each of its M6 pins, so the VDD strap there
-takes it up with no M6 in series, and the VSS current reaches M7 within
-0.688 um on both sides. The straps over the spine keep the places of the
+takes it up with no M6 in series, the VSS current reaches M7 within 0.688 um
+on both sides, and the straps of both nets beside the middle share it
+(*ibis-rs run register*, grids of both levels). The straps over the spine keep the places of the
 earlier grid, where the cluster pins' wires reach the tiles' edges without
 design rule faults; with the tiles' straps carried down into the spine, the
 router left some 300 faults beside those pins. Both sets meet at the tiles'

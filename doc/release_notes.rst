@@ -9,18 +9,18 @@ ibis-rs release notes
 1 Release 1.0
 =============
 
-Release 1.0 is not cut, because the top's whole sign-off run has no verdict
-yet. The candidate is commit ``e75ecac``. Its layout is build T17, which the CI
+Release 1.0 is commit ``2e3f60c``. Its layout is build T17, which the CI
 clone of commit ``6edc911`` made, with both GDS files streamed again at
 commit ``3040958`` so that they hold no dates. The commits after ``6edc911``
-change no RTL, constraint or layout script. ``e75ecac`` adds one tile bench
-run, which reads none of the top's inputs.
+change no RTL, constraint or layout script. Both levels are signed off on
+it, and it does not meet the virus IR requirement (section 1.3).
 
 1.1 Contents
 ------------
 
-The candidate contains the following, each built by the make target given in
-*ibis-rs hand-off notes*, section 2.1.
+The release contains the following, each built by the make target given in
+*ibis-rs hand-off notes*, section 2.1. The hand-off folder of run H2 holds
+them, listed in its manifest.
 
 - The RTL, frozen at commit ``ab636dc``, and the benches of both levels.
 - ``ibis_tile``: routed, filled and streamed layout, scan netlist, abstract
@@ -43,34 +43,40 @@ Level      Run    Commit    Verdict
 =========  =====  ========  ==============================================
 ibis_tile  G24    e75ecac   SIGNOFF PASS, 27 checks passed
 ibis_tile  G22    3040958   SIGNOFF PASS, 28 checks passed
-ibis_top   G23    3040958   none: 22 checks passed, 8 had not reported
+ibis_top   G25    2e3f60c   SIGNOFF PASS, 29 checks passed
 =========  =====  ========  ==============================================
 
-G24 ran in a worktree with no copy of the locked limits beside it, so its
-lock check was not applicable. The locked limits have not changed since G22
-and G23, which passed that check. The top's run ended with the working session before its routing, clocks,
-sdc, constrained, exceptions, levels, goals and record checks reported.
-Routing passed on the same DEF in run G21. ``signoff run --release`` was not
-run, because ``signoff/pending`` is not empty.
+The files that the tile's checks read are the same at ``e75ecac`` and
+``2e3f60c``. G24 ran in a worktree with no copy of the locked limits beside
+it, so its lock check was not applicable. G22 and G25 passed that check.
+G25's levels check read the tile's run G22, whose GDS and RTL are those of
+G24. ``signoff run --release`` was not run, because ``signoff/pending`` is
+not empty.
 
 1.3 Open items
 --------------
 
-These bars are open in the candidate.
+These bars are open in release 1.0.
 
-- Both levels' drop at the tiles' clock cells is 2.06% at the virus window's
-  power, against 1.6% (``ibis_top_levels_clock``, run I9). The tile's own
-  drop there is 0.91% and the top's at the tiles' pins 1.15 to 1.64%.
+- The virus IR requirement is not met. With the tile's own drop at the
+  virus window's activity (run I11), ``u_tile_5`` reads 2.44% on VDD at its
+  worst cell at the window's power, 3.05% at 1.25 times against 3%, and
+  twelve of the sixteen instance rails miss 2% at a clock cell at 1.25 times
+  (worst 2.91%, ``ibis_top_levels_clock``). The tile's own drop at its clock
+  cells is 1.10% and the top's at the tiles' pins up to 1.64%.
+- The instance maps and the levels report in the hand-off folder are those
+  of run I9, which took the tile's own drop at a uniform toggle rate (42.2
+  mW) and read 2.15% at the worst cell. *ibis-rs hand-off notes*, section
+  7, gives the figures of I11.
 - Sign-off takes the power of the whole workload run, 49.3 mW a tile, which
-  is 11% below the 55.1 mW of its steady virus window. At the window's power
-  the top's drop at the tiles' pins reads 1.64% against 1.6% by the
-  project's script (run I9), so the top's static drop at virus power is not
-  met by that margin.
+  is 11% below the 55.1 mW of its steady virus window, so its ir check
+  (1.563%) does not judge virus power.
 - The tile's flow reads setup -2.2 ps at SS on ``cw_out_data``, where
   sign-off reads +2.3 ps (``ibis_tile_finish_setup``).
 - Two mutants survive at each level. Mutant 107 of the tile and mutant 99 of
   the top cannot change an output. The other two change only when
-  ``cl_din_ready`` rises, and the interface gives no rule for that.
+  ``cl_din_ready`` rises, and the release's interface gives no rule for
+  that. Main states the rule after the release, and its benches catch both.
 - The top's leaf registers spread over 23 ps at SS, and the trunk steps
   around the spine's via stacks.
 - Sign-off's DRC deck ran on sampled windows of each die.

@@ -53,43 +53,43 @@ of the tile's DEF give the same bytes.
 4 Results
 =========
 
-The results of the whole runs are given in the following table. The top's
-timing figures are those of run G16 on the same layout, since G23 writes its
-report only at its end.
+The results of the whole runs are given in the following table.
 
 =========================  ===============  ===============  =================
-Figure                     Tile, G24        Tile, G22        Top, G23
+Figure                     Tile, G24        Tile, G22        Top, G25
 =========================  ===============  ===============  =================
-verdict                    SIGNOFF PASS     SIGNOFF PASS     none, see below
-checks passed              27               28               22 when recorded
-setup at SS                +2.3 ps          +2.3 ps          +19.9 ps (G16)
-hold at FF                 +7.1 ps          +7.1 ps          +4.5 ps (G16)
+verdict                    SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+checks passed              27               28               29
+setup at SS                +2.3 ps          +2.3 ps          +19.9 ps
+hold at FF                 +7.1 ps          +7.1 ps          +4.5 ps
 static drop, VDD and VSS   0.751%, 0.730%   0.751%, 0.730%   1.446%, 1.563%
-power, workload run at TT  49.3 mW          49.3 mW          passes
+power, workload run at TT  49.3 mW          49.3 mW          533.2 mW
 mutants, all and control   29/30, 19/20     29/30, 17/20     passes, 2 survive
 DRC windows sampled        36 of 112        36 of 112        432 of 2,160
 =========================  ===============  ===============  =================
 
-The top's run passed lock, size, design, structure, equiv, bench, coverage,
-rtl, gatesim, mutants, lvs (1,380 s), drc (3,112 s), placement, power,
-crossings, grid, macros, ir (6,443 s), parasitics, electrical, slack and
-corners (6,877 s). Its sdc, constrained and exceptions checks then audit the
-constraints of each mode in one OpenROAD session at a time, 40 minutes
-or more a mode, and its routing check waited behind them. When this record
-was written, after about 3 hours, routing, clocks, sdc, constrained,
-exceptions, levels, goals and record had not reported, and the run ended
-with the working session, so the top has no verdict.
+The top's first whole run G23 (commit ``3040958``) passed 22 checks and
+ended with its working session before routing, clocks, sdc, constrained,
+exceptions, levels, goals and record reported. The second, G25 at commit
+``2e3f60c`` on the same build, beside the layout trials I12 to I15, ended
+in SIGNOFF PASS after 14,072 s: slack at 3,329 s, drc at 3,736 s, lvs at
+6,394 s, the constraint audits by 11,190 s and routing last. Its levels check read
+the tile's run G22. The excerpt is ``runs/g25_top_signoff.txt``, and
+``runs/signoff.csv`` holds its recorded figures.
 
-The hand-off folder was made from this build at commit ``e75ecac`` (run H1,
-51 files). Its manifest gives the tile's verdict and no verdict for the top,
-whose SPEF files came from the parasitics check of G23.
+The hand-off folder was made from this build at commit ``2e3f60c`` (run H2,
+51 files), and its manifest gives both verdicts. H1 at ``e75ecac`` gave no verdict for
+the top.
+
+The levels check of the project on this build was later found to take the
+tile's own drop at 42.2 mW instead of the virus window's 55.1 mW. Corrected
+(run I11, *ibis-rs run register*, grids of both levels), the build misses
+the virus IR requirement at ``u_tile_5`` (3.05% at 1.25 times virus power)
+and at twelve instance rails' clock cells.
 
 5 Not checked
 =============
 
-- The top's routing, clocks, sdc, constrained, exceptions, levels, goals
-  and record checks on this build. Routing passed in G21 on the same DEF.
 - ``signoff run --release``, since ``signoff/pending`` holds two rows.
-- A whole run of the top takes four and a half hours or more here, so it
-  must start at the beginning of a working session, with the machine to
-  itself.
+- A whole run of the top takes about four hours here, so it must start at
+  the beginning of a working session.

@@ -216,6 +216,23 @@ G23    3040958   whole sign-off run, top T17, with --record       no verdict: 22
                                                                   session ended
 H1     e75ecac   make handoff on the build of T17                 51 files; the tile's verdict PASS, none for
                                                                   the top
+G25    2e3f60c   whole sign-off run, top T17, with --record       SIGNOFF PASS, 29 checks: setup +19.9 ps at
+                                                                  SS, hold +4.5 ps at FF, ir 1.563%, 533.2 mW,
+                                                                  drc on 432 of 2,160 windows, 14,072 s
+H2     2e3f60c   make handoff on the build of T17, release 1.0    51 files, tree clean; both verdicts SIGNOFF
+                                                                  PASS (tile G24, top G25)
+I11    2e3f60c   IR of both levels on T17, the tile's part at     worst clock cell 2.33%, worst cell 2.44%
+                 the virus window's activity                      (3.05% at 1.25 times), tile 1.10% at its
+                                                                  clock cells, top at the pins 1.64%
+I12    2e3f60c   trial build: tile grid (second M5 set, bus band  worst clock cell 1.94%, worst cell 2.08%, tile
+                 M6 at 5.4 um) on the top of T17                  0.53%, top 1.53%; top flow -3.5 / +3.0 ps
+I13    2e3f60c   trial build: as I12, M7 pairs at 2.592 um over   worst clock cell 1.76%, worst cell 1.92%, top
+                 the tiles                                        1.37%; top flow +14.1 / +7.7 ps
+I14    2e3f60c   trial build: as I13, both nets beside each       worst clock cell 1.60% (11.22 mV against
+                 tile's middle, tile fed at the pair pitch        11.20), worst cell 1.76%, tile 0.44%, top
+                                                                  1.32%; top flow +1.7 / +7.9 ps
+I15    2e3f60c   trial build: each tile pin cut into one shape    top at the pins 0.19%; rejected, since one
+                 a top strap                                      node of the instance shorts the shapes
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -231,4 +248,5 @@ H1     e75ecac   make handoff on the build of T17                 51 files; the 
 - `Cluster columns and the top's M7 grid <r5_top_grid.rst>`_ (T11, F6, I7, G10 to G13, I8)
 - `Kit extraction, top ECO and tile M7 straps <r6_eco_grid.rst>`_ (T12 to T17, I9, I10, G14 to G16,
   F7, V6)
-- `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G24, P7, H1)
+- `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G25, P7, H1, H2)
+- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I15)

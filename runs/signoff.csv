@@ -30,3 +30,35 @@ ibis_tile,setup_slack_ns,0.002269
 ibis_tile,synth_cells,38505
 ibis_tile,timed_endpoints,58899
 ibis_tile,wire_length_um,305784
+ibis_top,bench_cycles,7480
+ibis_top,bench_data_rate_pm,1000
+ibis_top,bench_snoop_rate_pm,1000
+ibis_top,bench_virus_cl_din_pm,1000
+ibis_top,bench_virus_cl_dout_pm,1000
+ibis_top,bench_virus_cl_req_pm,1000
+ibis_top,bench_virus_cl_rpt_pm,1000
+ibis_top,bench_virus_cl_rsp_pm,851
+ibis_top,bench_virus_cl_snp_pm,1000
+ibis_top,bench_virus_counter_hits_per_1000_snoops,7000
+ibis_top,bench_virus_data_slots_ccw_pm,1000
+ibis_top,bench_virus_data_slots_cw_pm,1000
+ibis_top,bench_virus_data_toggle_pm,1000
+ibis_top,bench_virus_gates_open_pm,1000
+ibis_top,bench_virus_run_holes,9
+ibis_top,bench_virus_snoop_slots_pm,1000
+ibis_top,bench_virus_window_holes,0
+ibis_top,bench_window_end_ns,2943.11
+ibis_top,bench_window_start_ns,1515.11
+ibis_top,cell_area_um2,11036.3
+ibis_top,core_area_um2,107724
+ibis_top,die_area_um2,203041
+ibis_top,excepted_endpoints,718
+ibis_top,exceptions,14
+ibis_top,hold_slack_ns,0.004493
+ibis_top,max_delays_ns,0.714
+ibis_top,period_ns,0.714
+ibis_top,power_mw,533.222
+ibis_top,setup_slack_ns,0.019928
+ibis_top,synth_cells,32656
+ibis_top,timed_endpoints,108047
+ibis_top,wire_length_um,2.59815e+06

@@ -19,46 +19,45 @@ models in [doc/model.rst](doc/model.rst) and the integration notes in
 
 ## Status
 
-The RTL is **frozen** at commit `ab636dc`. Both levels are routed with no
-router violation, filled, streamed to GDS (the tile's GDS merged into the
-top's) and proved equal to their RTL. The figures below come from build T17
-(the CI build of commit `6edc911`, both GDS files streamed again at commit
-`3040958`) and are recorded in [runs/r7_signoff.rst](runs/r7_signoff.rst).
+The RTL is **frozen** at commit `ab636dc`.
 
-The tile is **signed off**: its whole run G24 at commit `e75ecac` ends in
-SIGNOFF PASS, as G22 at `3040958` did, with setup +2.3 ps at SS and hold
-+7.1 ps at FF in every mode, and a static drop of 0.75% at 49.3 mW.
+**Release 1.0** is commit `2e3f60c`, on build T17 (the CI build of commit
+`6edc911`, both GDS files streamed again at commit `3040958`). Both levels
+are **signed off** there: the top's whole run G25 at `2e3f60c` ends in
+SIGNOFF PASS with 29 checks, among them drc, lvs, routing, ir (1.563% at
+sign-off's power), slack (setup +19.9 ps at SS, hold +4.5 ps at FF in every
+mode) and levels, and the tile's whole run G24 at `e75ecac`, whose files are
+the same, ends in SIGNOFF PASS. Its notes are
+[doc/release_notes.rst](doc/release_notes.rst) and its records
+[runs/r7_signoff.rst](runs/r7_signoff.rst).
 
-The top is **not signed off** yet. Its whole run G23 at commit `3040958`
-passed every check that reported before this commit: lock, size, design,
-structure, equiv, bench, coverage, rtl, gatesim, mutants, lvs, drc,
-placement, power, crossings, grid, macros, ir (1.446% on VDD, 1.563% on
-VSS), parasitics, electrical, slack and corners. Its routing, clocks, sdc,
-constrained, exceptions, levels, goals and record checks had not reported,
-so it has no verdict. The routing check alone passed on the same layout
-(run G21). Release 1.0 is therefore not cut; its notes stand as a candidate
-in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.0 does **not** meet the virus IR requirement. With the tile's own
+drop taken at the virus window's activity (run I11), `u_tile_5` reads 3.05%
+on VDD at 1.25 times virus power against 3%, and twelve of the sixteen
+instance rails miss 2% at a clock cell (worst 2.91%). Sign-off's ir passes
+because its power averages the whole workload run, 11% below the virus
+window.
+
+Main after the release carries new grids at both levels (commits `ce0f853`
+and `cb44443`, [runs/r8_grid.rst](runs/r8_grid.rst)). On trial builds the
+worst clock cell reads 1.60% at the virus window's power (11.22 mV against
+11.20 mV, 2.00% at 1.25 times) and the worst cell 1.76% (2.20% at 1.25
+times). No sign-off run has been made on these grids yet.
 
 What stays open, each in [signoff/pending](signoff/pending) or in the
 release notes:
 
-- The top's whole run needs four and a half hours or more on this machine,
-  most of it in the constraint audits of its sdc, constrained and exceptions
-  checks, which ran one mode at a time at 40 minutes or more a mode. It must
-  start at the beginning of a working session, with the machine to itself.
-- Both levels' drop at the tiles' clock cells reads 2.06% against 1.6% at the
-  virus window's power (`ibis_top_levels_clock`); the worst cell of any kind
-  reads 2.15% against 2.4% (run I9).
+- The drop at the tiles' clock cells lies at its limit on the new grids and
+  over it on release 1.0 (`ibis_top_levels_clock`). The top's part at the
+  tiles' pins (1.32% on the trials) is over the plan's 1.1% target.
 - Sign-off's power, and so its static drop, averages the whole workload run
-  (49.3 mW a tile), 11% below the virus window's steady 55.1 mW. At the
-  window's power the project's script reads the top's drop at the tiles'
-  pins as 1.64% against 1.6% (run I9).
-- The tile's flow reads setup -2.2 ps at SS where sign-off reads +2.3 ps
-  (`ibis_tile_finish_setup`).
+  (49.3 mW a tile), 11% below the virus window's steady 55.1 mW.
+- The whole sign-off of both levels on the new grids, and a hand-off from it.
+- The top's whole run takes about four hours on this machine, most of it in
+  the constraint audits of its sdc, constrained and exceptions checks.
 - One mutant survives at each level, and neither can change an output
-  (runs M7 and M8, [runs/m1_mutants.rst](runs/m1_mutants.rst)). The
-  hand-off notes and release notes of H1 still give the two earlier
-  survivors of `cl_din_ready`, whose rule the interface now states.
+  (runs M7 and M8, [runs/m1_mutants.rst](runs/m1_mutants.rst)). Release
+  1.0's bench is the one before the ready rule, with two survivors each.
 - The leaves of the top's tree spread over 23 ps at SS, and the trunk still
   steps around the spine's via stacks. The instance maps of the static drop
   are drawn at virus power only.
@@ -67,14 +66,16 @@ Earlier rows of the run register name commits marked * that were never
 merged to main; their content is on main from commit `1aaf35f` on. Each run
 is listed in [runs/runs.rst](runs/runs.rst).
 
-The targets and the measured results are given in the following table.
+The targets and the measured results of release 1.0 (T17) are given in the
+following table, with the trial figures of the new grids where a row names
+them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +2.3 ps at sign-off in func and capture; the flow's one-corner reports read -2.2 ps | G24, R7 |
 | Hold at FF, tile | closed | +7.1 ps at sign-off in every mode | G24 |
-| Setup at SS, top | 714 ps | +19.9 ps at sign-off in func and capture on T17, whose slack check passes again in G23; the flow's one-corner reports read +1.2 ps | G16, G23, T17 |
-| Hold at FF, top | closed | +4.5 ps at sign-off in every mode on T17; +4.0 ps by the flow | G16, G23, T17 |
+| Setup at SS, top | 714 ps | +19.9 ps at sign-off in func and capture on T17; the flow's one-corner reports read +1.2 ps | G25, T17 |
+| Hold at FF, top | closed | +4.5 ps at sign-off in every mode on T17; +4.0 ps by the flow | G25, T17 |
 | Clock balance | levels within 10 ps at SS and FF | 5.1 ps at SS and 5.3 ps at FF on the kit's extraction, 494 ps deep at SS; the leaves spread over 23 ps | T17 |
 | Flat timing | 714 ps, both levels at once | setup +5.0 ps in func and capture, +181.6 ps in shift; hold +1.3 ps in every mode | F7 |
 | Tile size | about 39,000 cells | 38,505 synthesized, 48,019 placed | G24 |
@@ -82,16 +83,17 @@ The targets and the measured results are given in the following table.
 | SLVT share | at most 32% at each level | tile 9.6%, top 14.9% | T17 |
 | Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 156.2 x 64.0 um (9,996.6 um2), 72.6% after routing | G24 |
 | Die | tiles in a row, channels at most 10 um | 1,347.7 x 150.7 um, 9.67 um channels | T11 |
-| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | G24, G23 |
-| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G24, G23 |
+| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | G24, G25 |
+| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G24, G25 |
 | Virus power | every slot full, alternating data | tile 49.3 mW at sign-off, which averages the whole workload run; 55.1 mW over its virus window, top 608.0 mW with the tiles, at TT | G24, P7 |
 | Static IR, tile | 0.8% | 0.75% on VDD, 0.73% on VSS at sign-off | G24 |
-| Static IR, top | 1.6% (grid target 1.1%) | 1.446% on VDD and 1.563% on VSS at sign-off, at sign-off's power; 1.64% at the tiles' pins at the virus window's power, by the project's script | G20, G23, I9 |
-| IR at clock buffers | 1.6% for both levels | 2.06% at the virus window's power (tile 0.91%, top 1.15 to 1.64% at the tiles' pins), by the project's script; listed in signoff/pending | I9 |
-| Equivalence | routed netlist equal to RTL | proved at both levels | V6, G23, G24 |
-| Router violations | none | 0 at both levels; sign-off's routing check passes at both levels | R7, T17, G21, G24 |
+| Static IR, top | 1.6% (grid target 1.1%) | 1.446% on VDD and 1.563% on VSS at sign-off, at sign-off's power; 1.64% at the tiles' pins at the virus window's power by the project's script, 1.32% on the new grids | G20, G25, I11, I14 |
+| IR at clock buffers | 1.6% for both levels | 2.33% on T17 at the virus window's power (tile 1.10%), by the project's script; 1.60% (11.22 mV against 11.20 mV) on the new grids, tile 0.44%; listed in signoff/pending | I11, I14 |
+| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 2.44% on T17 at `u_tile_5` VDD, 3.05% at 1.25 times; 1.76% on the new grids | I11, I14 |
+| Equivalence | routed netlist equal to RTL | proved at both levels | V6, G25, G24 |
+| Router violations | none | 0 at both levels; sign-off's routing check passes at both levels | R7, T17, G25, G24 |
 | Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | V6 |
-| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G23, G24 |
+| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G25, G24 |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending).
 
