@@ -16,10 +16,11 @@ and with the tiles' nodes and currents added. It writes tile_drops.csv
 (the drop at each tile's node) and NET.crossings.csv (the drop at each node
 of the tiles' M6 pins under an M7 via). check adds, at every tile copy, the top's drop
 interpolated from those crossings to the tile's own drop at each clock cell
-and at each cell pin, writes levels.rpt, levels.csv, clock_levels.csv and
-one map a copy, and exits 1 over a limit, unless FILE lists that limit's
-misses (ibis_top_levels_clock, ibis_top_levels_cell). Any missing file or
-unparsed line also exits 1.
+and at each cell pin, writes levels.rpt, levels.csv, clock_levels.csv and,
+for each copy, the drop at every cell pin (COPY.csv) and maps at virus
+power (COPY.png) and at 1.25 times it (COPY_125.png). It exits 1 over a
+limit, unless FILE lists that limit's misses (ibis_top_levels_clock,
+ibis_top_levels_cell). Any missing file or unparsed line also exits 1.
 """
 
 import math
@@ -42,6 +43,12 @@ CLOCK_LIMIT_PCT = 1.6
 TOTAL_LIMIT_PCT = 2.4
 TILE_CLOCK_TARGET_PCT = 0.5
 TOP_PIN_TARGET_PCT = 1.1
+
+# The limits proper hold at 1.25 times virus power. Drop is linear in
+# current, so the maps at that power scale the virus figures.
+MARGIN = 1.25
+MARGIN_CLOCK_LIMIT_PCT = 2.0
+MARGIN_TOTAL_LIMIT_PCT = 3.0
 
 # Solver tolerances: relative residual, and the largest difference allowed
 # from the analysis tool's own voltage at any cell pin. 50 uV is about 1% of
@@ -427,11 +434,13 @@ class Crossings:
 
 
 def read_tile_pins(tile_ir, net_name, level):
+    """Cell names, and x, y and drop of their pins in the tile."""
     path, rows = read_csv(tile_ir / f"{net_name}.voltage.csv", VOLTAGE_HEADER)
+    names = [fields[0] for _, fields in rows]
     values = np.array([[number(fields[index], path, line_number) for index in (3, 4, 5)]
                        for line_number, fields in rows])
     values[:, 2] = np.abs(values[:, 2] - level) * 1000
-    return values
+    return names, values
 
 
 def read_tile_drops(top_ir, tiles):
@@ -472,6 +481,14 @@ def read_crossings(top_ir, net_name, tiles):
 # Maps
 # ----------------------------------------------------------------------------
 
+PIXELS_PER_UM = 4
+
+# Bump site (i, j) lies at BUMP_OFFSET + BUMP_PITCH * (i, j) from the die's
+# lower-left corner and is VDD where i + j is even, as in the top's settings.
+BUMP_PITCH = 40.0
+BUMP_OFFSET = 20.0
+PAD_SIZE = 16.0
+
 GLYPHS = {
     "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
     "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11110 00001 00001 01110 00001 00001 11110",
@@ -485,7 +502,16 @@ GLYPHS = {
     "u": "00000 00000 10001 10001 10001 10011 01101", "t": "01000 01000 11100 01000 01000 01001 00110",
     "i": "00100 00000 01100 00100 00100 00100 01110", "l": "01100 00100 00100 00100 00100 00100 01110",
     "e": "00000 00000 01110 10001 11111 10000 01110", "a": "00000 00000 01110 00001 01111 10001 01111",
-    "x": "00000 00000 10001 01010 00100 01010 10001",
+    "x": "00000 00000 10001 01010 00100 01010 10001", "b": "10000 10000 10110 11001 10001 10001 11110",
+    "c": "00000 00000 01110 10000 10000 10001 01110", "d": "00001 00001 01101 10011 10001 10001 01111",
+    "f": "00110 01001 01000 11100 01000 01000 01000", "g": "00000 01111 10001 10001 01111 00001 01110",
+    "h": "10000 10000 10110 11001 10001 10001 10001", "k": "10000 10000 10010 10100 11000 10100 10010",
+    "n": "00000 00000 10110 11001 10001 10001 10001", "o": "00000 00000 01110 10001 10001 10001 01110",
+    "p": "00000 00000 11110 10001 11110 10000 10000", "r": "00000 00000 10110 11001 10000 10000 10000",
+    "s": "00000 00000 01110 10000 01110 00001 11110", "v": "00000 00000 10001 10001 10001 01010 00100",
+    "w": "00000 00000 10001 10001 10101 10101 01010", "y": "00000 00000 10001 10001 01111 00001 01110",
+    "q": "00000 00000 01101 10011 01111 00001 00001", "z": "00000 00000 11111 00010 00100 01000 11111",
+    ",": "00000 00000 00000 00000 01100 00100 01000", ":": "00000 01100 01100 00000 01100 01100 00000",
 }
 
 
@@ -539,36 +565,102 @@ def raster(points, width, height, pixels_per_um):
     return grid
 
 
-def draw_map(path, instance, tile, panels, clock_xy, limit_mv, pixels_per_um=4):
+def pixel_drops(tile, tile_pins, crossings):
+    """Both levels' drop at each pixel of a copy's map, in mV."""
     x0, y0, x1, y1 = tile["box"]
-    width = int(math.ceil((x1 - x0) * pixels_per_um))
-    height = int(math.ceil((y1 - y0) * pixels_per_um))
-    margin, title, bar = 10, 24, 40
-    image = np.full((margin + len(panels) * (title + height + margin) + bar, width + 2 * margin, 3),
+    width = int(math.ceil((x1 - x0) * PIXELS_PER_UM))
+    height = int(math.ceil((y1 - y0) * PIXELS_PER_UM))
+    local = raster(tile_pins, width, height, PIXELS_PER_UM)
+    columns = (np.arange(width) + 0.5) / PIXELS_PER_UM
+    rows = (height - np.arange(height) - 0.5) / PIXELS_PER_UM
+    grid_x, grid_y = np.meshgrid(columns + x0, rows + y0)
+    return local + crossings.at(grid_x.ravel(), grid_y.ravel()).reshape(height, width)
+
+
+def bump_pads(box, net_name):
+    """Pads of one net that overlap a box, as x0, y0, x1, y1 in um."""
+    x0, y0, x1, y1 = box
+    half = PAD_SIZE / 2
+    columns = range(max(0, math.ceil((x0 - half - BUMP_OFFSET) / BUMP_PITCH)),
+                    math.floor((x1 + half - BUMP_OFFSET) / BUMP_PITCH) + 1)
+    rows = range(max(0, math.ceil((y0 - half - BUMP_OFFSET) / BUMP_PITCH)),
+                 math.floor((y1 + half - BUMP_OFFSET) / BUMP_PITCH) + 1)
+    parity = NETS.index(net_name)
+    pads = []
+    for i in columns:
+        for j in rows:
+            if (i + j) % 2 == parity:
+                x = BUMP_OFFSET + BUMP_PITCH * i
+                y = BUMP_OFFSET + BUMP_PITCH * j
+                pads.append((x - half, y - half, x + half, y + half))
+    return pads
+
+
+def fill(panel, top, bottom, left, right, colour):
+    """Fill rows top to bottom and columns left to right, clipped to the panel."""
+    height, width = panel.shape[:2]
+    top, bottom = max(top, 0), min(bottom, height)
+    left, right = max(left, 0), min(right, width)
+    if top < bottom and left < right:
+        panel[top:bottom, left:right] = colour
+
+
+def draw_pad(panel, box, pad):
+    """Outline of a pad and a cross on its site, black with a white core so
+    that it shows on every colour of the scale."""
+    height = panel.shape[0]
+    left = round((pad[0] - box[0]) * PIXELS_PER_UM)
+    right = round((pad[2] - box[0]) * PIXELS_PER_UM)
+    top = height - round((pad[3] - box[1]) * PIXELS_PER_UM)
+    bottom = height - round((pad[1] - box[1]) * PIXELS_PER_UM)
+    middle_row, middle_column = (top + bottom) // 2, (left + right) // 2
+    for inset, colour in ((0, (0, 0, 0)), (1, (255, 255, 255))):
+        line = 3 - 2 * inset
+        for edge in ((top + inset, top + inset + line, left + inset, right - inset),
+                     (bottom - inset - line, bottom - inset, left + inset, right - inset),
+                     (top + inset, bottom - inset, left + inset, left + inset + line),
+                     (top + inset, bottom - inset, right - inset - line, right - inset),
+                     (middle_row - 1 + inset, middle_row + 2 - inset, middle_column - 8, middle_column + 9),
+                     (middle_row - 8, middle_row + 9, middle_column - 1 + inset, middle_column + 2 - inset)):
+            fill(panel, *edge, colour)
+
+
+def draw_map(path, headings, tile, panels, clock_xy, limit_mv, clock_limit_mv):
+    """One panel a net, each a title and its drop at each pixel in mV."""
+    height, width = panels[0][2].shape
+    margin, line, title, bar = 10, 18, 24, 64
+    top = margin + line * len(headings) + 6
+    image = np.full((top + len(panels) * (title + height + margin) + bar, width + 2 * margin, 3),
                     255, np.uint8)
-    top = margin
-    for net_name, tile_pins, crossings in panels:
-        local = raster(tile_pins, width, height, pixels_per_um)
-        columns = (np.arange(width) + 0.5) / pixels_per_um
-        rows = (height - np.arange(height) - 0.5) / pixels_per_um
-        grid_x, grid_y = np.meshgrid(columns + x0, rows + y0)
-        total = local + crossings.at(grid_x.ravel(), grid_y.ravel()).reshape(height, width)
-        draw_text(image, f"{instance} {net_name} max {total.max():.2f} mV", margin, top + 4)
+    for count, text in enumerate(headings):
+        draw_text(image, text, margin, margin + count * line)
+
+    for text, net_name, drops in panels:
+        draw_text(image, text, margin, top + 4)
         top += title
-        panel = colours(total / limit_mv)
+        panel = colours(drops / limit_mv)
         for x, y in clock_xy:
-            c = int(x * pixels_per_um)
-            r = height - 1 - int(y * pixels_per_um)
+            c = int(x * PIXELS_PER_UM)
+            r = height - 1 - int(y * PIXELS_PER_UM)
             panel[max(r - 1, 0):r + 1, max(c - 1, 0):c + 1] = 0
+        for pad in bump_pads(tile["box"], net_name):
+            draw_pad(panel, tile["box"], pad)
         image[top:top + height, margin:margin + width] = panel
         top += height + margin
+
+    # Scale, with a tick at the clock limit
     scale = colours(np.linspace(0, 1, width))[None, :, :]
     image[top:top + 10, margin:margin + width] = scale
-    draw_text(image, "0", margin, top + 14)
+    tick = margin + round(width * clock_limit_mv / limit_mv)
+    image[top - 3:top + 13, tick - 1:tick + 1] = 0
+    draw_text(image, "0", margin, top + 16)
     middle = f"{limit_mv / 2:.1f}"
-    draw_text(image, middle, margin + width // 2 - 6 * len(middle), top + 14)
+    draw_text(image, middle, margin + width // 2 - 6 * len(middle), top + 16)
+    clock = f"{clock_limit_mv:.1f} clock"
+    draw_text(image, clock, tick - 6 * len(clock), top + 16)
     end = f"{limit_mv:.1f} mV"
-    draw_text(image, end, margin + width - 12 * len(end), top + 14)
+    draw_text(image, end, margin + width - 12 * len(end), top + 16)
+    draw_text(image, "squares: bump pads of the net, dots: clock cells", margin, top + 36)
     write_png(path, image)
 
 
@@ -583,6 +675,8 @@ def command_check(tile_ir, top_ir, out_dir, pending=None):
     read_tile_drops(top_ir, tiles)
     clock_names, clock_values = read_clock_cells(tile_ir)
     pins = {"VDD": read_tile_pins(tile_ir, "VDD", volts), "VSS": read_tile_pins(tile_ir, "VSS", 0.0)}
+    cell_names = {net_name: pins[net_name][0] for net_name in NETS}
+    pins = {net_name: pins[net_name][1] for net_name in NETS}
     crossings = {net_name: read_crossings(top_ir, net_name, tiles) for net_name in NETS}
 
     def pct(millivolts):
@@ -598,12 +692,15 @@ def command_check(tile_ir, top_ir, out_dir, pending=None):
     for instance, tile in sorted(tiles.items()):
         x0, y0 = tile["box"][:2]
         result = {"instance": instance}
+        cell_sums = {}
         for column, net_name in enumerate(NETS):
             top = crossings[net_name][instance]
             top_at_clock = top.at(clock_values[:, 0] + x0, clock_values[:, 1] + y0)
             clock_sum = top_at_clock + clock_values[:, 2 + column]
             worst = int(clock_sum.argmax())
             pin_sum = top.at(pins[net_name][:, 0] + x0, pins[net_name][:, 1] + y0) + pins[net_name][:, 2]
+            cell_sums[net_name] = pin_sum
+            hottest = int(pin_sum.argmax())
             result[net_name] = {
                 "top_crossing": top.worst,
                 "top_pin_node": tile[net_name],
@@ -612,6 +709,9 @@ def command_check(tile_ir, top_ir, out_dir, pending=None):
                 "clock_cell": clock_names[worst],
                 "total": float(pin_sum.max()),
                 "bound": top.worst + float(clock_values[:, 2 + column].max()),
+                "any_cell": cell_names[net_name][hottest],
+                "any_xy": tuple(pins[net_name][hottest, :2]),
+                "clock_xy": tuple(clock_values[worst, :2]),
             }
             for index, name in enumerate(clock_names):
                 clock_rows.append((instance, name, net_name, clock_values[index, 0] + x0,
@@ -624,9 +724,32 @@ def command_check(tile_ir, top_ir, out_dir, pending=None):
                 failures.append(("cell", f"{instance} {net_name}: a cell sees {pin_sum.max():.2f} mV "
                                 f"({pct(pin_sum.max()):.2f}%) over the limit of {TOTAL_LIMIT_PCT}%"))
         results.append(result)
-        draw_map(out_dir / f"{instance}.png", instance, tile,
-                 [(net_name, pins[net_name], crossings[net_name][instance]) for net_name in NETS],
-                 clock_values[:, :2], total_limit)
+
+        # Cell drops beside the maps
+        with open(out_dir / f"{instance}.csv", "w") as target:
+            target.write("x_um,y_um,net,drop_mv,pct,pct_125,cell\n")
+            for net_name in NETS:
+                shares = pct(cell_sums[net_name]).tolist()
+                target.writelines(
+                    f"{x + x0:.3f},{y + y0:.3f},{net_name},{drop:.4f},{share:.3f},{MARGIN * share:.3f},{name}\n"
+                    for x, y, drop, share, name in zip(pins[net_name][:, 0].tolist(), pins[net_name][:, 1].tolist(),
+                                                       cell_sums[net_name].tolist(), shares, cell_names[net_name]))
+
+        # Maps at virus power and at the margin
+        drops = {net_name: pixel_drops(tile, pins[net_name], crossings[net_name][instance]) for net_name in NETS}
+        for suffix, factor, headings, total_pct, clock_pct in (
+                ("", 1.0, [f"{instance} at virus power"], TOTAL_LIMIT_PCT, CLOCK_LIMIT_PCT),
+                ("_125", MARGIN, [f"{instance} at {MARGIN}x virus power",
+                                  f"drop linear in current, {MARGIN}x the virus figures"],
+                 MARGIN_TOTAL_LIMIT_PCT, MARGIN_CLOCK_LIMIT_PCT)):
+            headings = headings + [f"limits {total_pct:g}% any cell, {clock_pct:g}% clock cell"]
+            panels = []
+            for net_name in NETS:
+                peak = factor * float(drops[net_name].max())
+                panels.append((f"{instance} {net_name} max {peak:.2f} mV {pct(peak):.2f}%",
+                               net_name, factor * drops[net_name]))
+            draw_map(out_dir / f"{instance}{suffix}.png", headings, tile, panels, clock_values[:, :2],
+                     total_pct * volts * 10, clock_pct * volts * 10)
 
     # Tables
     with open(out_dir / "clock_levels.csv", "w") as target:
@@ -635,13 +758,19 @@ def command_check(tile_ir, top_ir, out_dir, pending=None):
             target.write("{},{},{},{:.3f},{:.3f},{:.4f},{:.4f},{:.4f}\n".format(*row))
     fields = ["top_crossing", "top_pin_node", "top_at_clock", "clock_sum", "total", "bound"]
     with open(out_dir / "levels.csv", "w") as target:
-        target.write("instance,net," + ",".join(f"{name}_mv" for name in fields) + ",clock_cell\n")
+        target.write("instance,net," + ",".join(f"{name}_mv" for name in fields) + ",clock_cell"
+                     + ",any_cell,any_x_um,any_y_um,any_tile_x_um,any_tile_y_um"
+                     + ",clock_x_um,clock_y_um,clock_tile_x_um,clock_tile_y_um\n")
         for result in results:
+            x0, y0 = tiles[result["instance"]]["box"][:2]
             for net_name in NETS:
                 values = result[net_name]
+                places = []
+                for x, y in (values["any_xy"], values["clock_xy"]):
+                    places.append(f"{x + x0:.3f},{y + y0:.3f},{x:.3f},{y:.3f}")
                 target.write(f"{result['instance']},{net_name},"
                              + ",".join(f"{values[name]:.4f}" for name in fields)
-                             + f",{values['clock_cell']}\n")
+                             + f",{values['clock_cell']},{values['any_cell']},{places[0]},{places[1]}\n")
 
     lines = [
         f"Drops in mV at {volts} V; limits {CLOCK_LIMIT_PCT}% ({clock_limit:.2f} mV) at a clock cell and "
