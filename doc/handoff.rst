@@ -44,7 +44,9 @@ File                                     Contents                               
 ``chains/ibis_top.chains``                                                               ``make top-chains``
 ``activity/LEVEL.saif``,                 activity of the workload run (the power virus)  ``make virus-activity``
 ``activity/LEVEL_power.rpt``             on the final netlist, and its power at TT
-``ir/u_tile_K.png``                      static drop of both levels over each instance   ``make top-ir-levels``
+``ir/u_tile_K.png``,                     static drop of both levels over each instance   ``make top-ir-levels``
+``ir/u_tile_K_125.png``,                 at virus power and at 1.25 times it, and at
+``ir/u_tile_K.csv``                      every cell pin
 ``ir/levels.rpt``, ``levels.csv``,       drop figures of each instance and at every      ``make top-ir-levels``
 ``clock_levels.csv``, ``ibis_top.ir``,   clock cell, the top's drop at the tiles' pins
 ``VDD.crossings.csv``,

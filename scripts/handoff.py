@@ -115,6 +115,10 @@ def inputs(build, signoff):
     for stop in range(STOPS):
         items.append(Item(f"ir/u_tile_{stop}.png", top_ir / f"u_tile_{stop}.png", "make top-ir-levels",
                           f"static drop map of u_tile_{stop}, both levels"))
+        items.append(Item(f"ir/u_tile_{stop}_125.png", top_ir / f"u_tile_{stop}_125.png", "make top-ir-levels",
+                          f"static drop map of u_tile_{stop} at 1.25 times virus power"))
+        items.append(Item(f"ir/u_tile_{stop}.csv", top_ir / f"u_tile_{stop}.csv", "make top-ir-levels",
+                          f"static drop at every cell pin of u_tile_{stop}"))
     for name in IR_TABLES:
         items.append(Item(f"ir/{name}", top_ir / name, "make top-ir-levels", "static drop figures"))
     items.append(Item("ir/ibis_tile.ir", build / "ibis_tile/ir/ibis_tile.ir", "make tile-ir",
