@@ -338,6 +338,13 @@ sixteen rails miss 2% at a clock cell. The worst is ``u_tile_5`` on VDD,
 replace, took the tile's own drop at a uniform toggle rate that gave 42.2 mW
 and read every instance within 3%.
 
+Each instance is mapped at virus power (``ir/u_tile_K.png``) and at 1.25
+times it (``ir/u_tile_K_125.png``), where every drop is taken as 1.25 times
+the virus figure because drop is linear in current. Each rail's panel shows
+the pads of that net's bumps over the instance. The drop at every cell pin is
+given in ``ir/u_tile_K.csv``, and ``ir/levels.csv`` gives the name and place
+of each rail's worst cell and worst clock cell.
+
 8 Results
 =========
 

@@ -59,8 +59,7 @@ release notes:
   (runs M7 and M8, [runs/m1_mutants.rst](runs/m1_mutants.rst)). Release
   1.0's bench is the one before the ready rule, with two survivors each.
 - The leaves of the top's tree spread over 23 ps at SS, and the trunk still
-  steps around the spine's via stacks. The instance maps of the static drop
-  are drawn at virus power only.
+  steps around the spine's via stacks.
 
 Earlier rows of the run register name commits marked * that were never
 merged to main; their content is on main from commit `1aaf35f` on. Each run
