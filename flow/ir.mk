@@ -70,11 +70,11 @@ ir_case = status=0; $(PINNED) python3 $(IR_LEVELS) check $(1)/tile $(1)/top $(1)
             cat $(1)/check.log; echo "selftest: $(1) gave exit $$status, not $(2) with '$(3)'"; exit 1; \
           fi; echo "selftest: $(notdir $(1)) exits $$status: $$(grep -m1 '$(3)' $(1)/check.log)"
 
+# The clock case takes the tile's clock cells at 5 times their drop, over
+# the limit on every grid so far (the 0.44% of the current tile gives 2.2%).
 ir-levels-selftest: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
 	$(call ir_copy,$(IR_TEST)/low,0.25,1)
 	@$(call ir_case,$(IR_TEST)/low,0,^PASS)
-	# The tile's clock cells at 5 times their drop, over the limit on every
-	# grid so far (the 0.44% of the current tile gives 2.2%)
 	$(call ir_copy,$(IR_TEST)/clock,0.25,20)
 	@$(call ir_case,$(IR_TEST)/clock,1,over the clock limit)
 	$(call ir_copy,$(IR_TEST)/garbled,0.25,1)
