@@ -116,16 +116,49 @@ tile then behaves as an ideal conductor that moves its current to the
 shapes nearest the bumps. The figure is optimistic and says nothing about
 the layout.
 
-4 Open
+4 Build T18
+===========
+
+T18 is the CI build of commit ``cb44443`` (tile R8, top T18), made from a
+clean clone by the README's test command. Its figures are given in the
+following table, beside those of T17.
+
+==================================  ===============  ===============
+Figure                              T17              T18
+==================================  ===============  ===============
+tile setup, hold (flow)             -2.2, +5.2 ps    +2.4, +4.1 ps
+top setup, hold (flow)              +1.2, +4.0 ps    +8.2, +4.1 ps
+flat setup func, hold               +5.0, +1.3 ps    +4.3, +1.8 ps
+flat setup shift                    +181.6 ps        +193.1 ps
+router DRC, tile and top            0, 0             0, 0
+top cells without the tiles         91,200           78,337
+tiles' and top's registers, SS      493.8, 498.9 ps  481.6, 487.2 ps
+tiles' and top's registers, FF      351.2, 356.5 ps  340.1, 344.8 ps
+tile's own drop, VDD and VSS        1.08%, 1.10%     0.64%, 0.57%
+tile's own drop, clock cells        1.10%            0.44%
+worst clock cell, both levels       2.33%            1.59%
+worst cell, both levels             2.44%            1.89%
+top at the tiles' pins              1.64%            1.32%
+==================================  ===============  ===============
+
+The levels check passes on T18 (run I16): the worst clock cell reads
+11.13 mV on VDD of ``u_tile_6`` against 11.20 mV, which is 1.99% at 1.25
+times virus power, and the worst cell 13.26 mV on VDD of ``u_tile_5``, 2.37%
+at 1.25 times. The pending list is empty from commit ``78e7c0d`` on.
+
+The router's finish report leaves 1,968 markers between supply straps and
+the M7 blockage over the tiles uncounted, against 528 on T17, since the
+tiles now hold four times as many M7 straps.
+
+5 Open
 ======
 
-- The worst clock cell sum of I14 lies 0.02 mV over its limit on two
-  rails, so ``ibis_top_levels_clock`` stays listed. The top's part at the
-  tiles' pins (1.32%) is over its 1.1% target. The largest share is still
+- The worst clock cell on T18 lies 0.07 mV within its limit, and the
+  top's part at the tiles' pins (1.32%) is over its 1.1% target. The largest share is still
   the M8 crossing to the bump columns. A tile pitch of a multiple of 40 um,
   which would put every tile at the best bump offset (``u_tile_1`` reads
   4.0 mV on VDD), has not been tried.
-- No sign-off run has been made on these grids. The top's sign-off ir,
-  power, slack and drc figures in the README are those of T17.
+- No whole sign-off run of the top has been made on T18, so its drc, lvs,
+  routing, ir and constraint checks have not run on these grids.
 - Sign-off's power still averages the whole workload run, 11% below the
   virus window.

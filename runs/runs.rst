@@ -48,6 +48,8 @@ T14    ab9fc72   top, spine pairs kept, joined  route       +22.7     0         
 T15    ab9fc72   top, sets 0.5 um apart, ECO    finish      -6.8      -17.2     +3.7        3      0            11,030, 91,200 cells
 T16    e717887   top, ECO margin 20 ps          finish      -2.1      -6.5      +3.3        3      0            11,030, 91,200 cells
 T17    6edc911   top, ECO a corner a session    finish      +1.2      0         +4.0        3      0            11,030, 91,200 cells
+R8     cb44443   tile, M5 at 2.7, bus M6 at 5.4 finish      +2.4      0         +4.1        2      0            6,884, 47,987 cells
+T18    cb44443   top on R8, M7 pairs at 2.592   finish      +8.2      0         +4.1        2      0            10,465, 78,337 cells
 =====  ========  =============================  ==========  ========  ========  ==========  =====  ===========  ==========================
 
 The overflow of P5 is a trial global route at the kit's layer derating, run
@@ -233,6 +235,11 @@ I14    2e3f60c   trial build: as I13, both nets beside each       worst clock ce
                                                                   1.32%; top flow +1.7 / +7.9 ps
 I15    2e3f60c   trial build: each tile pin cut into one shape    top at the pins 0.19%; rejected, since one
                  a top strap                                      node of the instance shorts the shapes
+I16    cb44443   IR of both levels on R8 and T18 (CI)             passes: worst clock cell 1.59% (11.13 mV
+                                                                  against 11.20), worst cell 1.89% (2.37% at
+                                                                  1.25 times), tile 0.44%, top 1.32%
+F8     cb44443   flat timing on R8 and T18 (CI)                   setup +4.3 ps in func and capture, +193.1 ps
+                                                                  in shift; hold +1.8 ps in every mode
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -249,4 +256,4 @@ I15    2e3f60c   trial build: each tile pin cut into one shape    top at the pin
 - `Kit extraction, top ECO and tile M7 straps <r6_eco_grid.rst>`_ (T12 to T17, I9, I10, G14 to G16,
   F7, V6)
 - `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G25, P7, H1, H2)
-- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I15)
+- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8)

@@ -39,20 +39,24 @@ because its power averages the whole workload run, 11% below the virus
 window.
 
 Main after the release carries new grids at both levels (commits `ce0f853`
-and `cb44443`, [runs/r8_grid.rst](runs/r8_grid.rst)). On trial builds the
-worst clock cell reads 1.60% at the virus window's power (11.22 mV against
-11.20 mV, 2.00% at 1.25 times) and the worst cell 1.76% (2.20% at 1.25
-times). No sign-off run has been made on these grids yet.
+and `cb44443`, [runs/r8_grid.rst](runs/r8_grid.rst)). On build T18, the CI
+build of `cb44443`, the project's levels check passes at the virus window's
+power: the worst clock cell reads 1.59% (11.13 mV against 11.20 mV, 1.99% at
+1.25 times) and the worst cell 1.89% (2.37% at 1.25 times), with the tile's
+own drop at its clock cells at 0.44% (run I16). Timing stays closed in the
+flow (tile +2.4 ps, top +8.2 ps at SS, hold +4.1 ps at FF) and flat (setup
++4.3 ps, hold +1.8 ps, run F8), with router DRC 0. The pending list is
+empty. The top's whole sign-off run has not been made on T18.
 
-What stays open, each in [signoff/pending](signoff/pending) or in the
-release notes:
+What stays open, here and in the release notes:
 
-- The drop at the tiles' clock cells lies at its limit on the new grids and
-  over it on release 1.0 (`ibis_top_levels_clock`). The top's part at the
-  tiles' pins (1.32% on the trials) is over the plan's 1.1% target.
+- The drop at the tiles' clock cells lies 0.07 mV within its limit on T18
+  and over it on release 1.0. The top's part at the tiles' pins (1.32% on
+  T18) is over the plan's 1.1% target.
 - Sign-off's power, and so its static drop, averages the whole workload run
   (49.3 mW a tile), 11% below the virus window's steady 55.1 mW.
-- The whole sign-off of both levels on the new grids, and a hand-off from it.
+- The whole sign-off of both levels on T18, `signoff run --release`, and a
+  hand-off from it.
 - The top's whole run takes about four hours on this machine, most of it in
   the constraint audits of its sdc, constrained and exceptions checks.
 - One mutant survives at each level, and neither can change an output
