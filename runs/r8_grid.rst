@@ -146,6 +146,11 @@ The levels check passes on T18 (run I16): the worst clock cell reads
 times virus power, and the worst cell 13.26 mV on VDD of ``u_tile_5``, 2.37%
 at 1.25 times. The pending list is empty from commit ``78e7c0d`` on.
 
+The tile's layout picture of T18 is ``runs/t18_ibis_tile_finish.png`` and
+the map of both levels' drop over ``u_tile_5`` at 1.25 times virus power
+``runs/t18_u_tile_5_ir_125.png``, both drawn by the flow on the CI build.
+The top's picture of T18 was not drawn.
+
 The router's finish report leaves 1,968 markers between supply straps and
 the M7 blockage over the tiles uncounted, against 528 on T17, since the
 tiles now hold four times as many M7 straps.
