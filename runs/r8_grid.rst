@@ -141,6 +141,11 @@ worst cell, both levels             2.44%            1.89%
 top at the tiles' pins              1.64%            1.32%
 ==================================  ===============  ===============
 
+The tile of T18 passes its whole sign-off run G26 (commit ``78e7c0d``,
+excerpt ``runs/g26_tile_signoff.txt``) with 28 checks: setup +5.6 ps at SS,
+hold +5.7 ps at FF, and a static drop of 0.38% at 49.5 mW, against 0.75% on
+T17.
+
 The levels check passes on T18 (run I16): the worst clock cell reads
 11.13 mV on VDD of ``u_tile_6`` against 11.20 mV, which is 1.99% at 1.25
 times virus power, and the worst cell 13.26 mV on VDD of ``u_tile_5``, 2.37%
@@ -164,6 +169,6 @@ tiles now hold four times as many M7 straps.
   which would put every tile at the best bump offset (``u_tile_1`` reads
   4.0 mV on VDD), has not been tried.
 - No whole sign-off run of the top has been made on T18, so its drc, lvs,
-  routing, ir and constraint checks have not run on these grids.
+  routing, ir and constraint checks have not run on the top's new grid.
 - Sign-off's power still averages the whole workload run, 11% below the
   virus window.

@@ -240,6 +240,9 @@ I16    cb44443   IR of both levels on R8 and T18 (CI)             passes: worst 
                                                                   1.25 times), tile 0.44%, top 1.32%
 F8     cb44443   flat timing on R8 and T18 (CI)                   setup +4.3 ps in func and capture, +193.1 ps
                                                                   in shift; hold +1.8 ps in every mode
+G26    78e7c0d   whole sign-off run, tile R8 of T18               SIGNOFF PASS, 28 checks: setup +5.6 ps at SS,
+                                                                  hold +5.7 ps at FF, IR 0.380% at 49.5 mW,
+                                                                  mutants 30 of 30 and 19 of 20
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -256,4 +259,4 @@ F8     cb44443   flat timing on R8 and T18 (CI)                   setup +4.3 ps 
 - `Kit extraction, top ECO and tile M7 straps <r6_eco_grid.rst>`_ (T12 to T17, I9, I10, G14 to G16,
   F7, V6)
 - `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G25, P7, H1, H2)
-- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8)
+- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8, G26, G27)

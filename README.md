@@ -45,8 +45,10 @@ power: the worst clock cell reads 1.59% (11.13 mV against 11.20 mV, 1.99% at
 1.25 times) and the worst cell 1.89% (2.37% at 1.25 times), with the tile's
 own drop at its clock cells at 0.44% (run I16). Timing stays closed in the
 flow (tile +2.4 ps, top +8.2 ps at SS, hold +4.1 ps at FF) and flat (setup
-+4.3 ps, hold +1.8 ps, run F8), with router DRC 0. The pending list is
-empty. The top's whole sign-off run has not been made on T18.
++4.3 ps, hold +1.8 ps, run F8), with router DRC 0. The tile of T18 is
+signed off: its whole run G26 at `78e7c0d` ends in SIGNOFF PASS with setup
++5.6 ps, hold +5.7 ps and a static drop of 0.38% at 49.5 mW. The pending
+list is empty. The top's whole sign-off run has not been made on T18.
 
 What stays open, here and in the release notes:
 
@@ -55,8 +57,8 @@ What stays open, here and in the release notes:
   T18) is over the plan's 1.1% target.
 - Sign-off's power, and so its static drop, averages the whole workload run
   (49.3 mW a tile), 11% below the virus window's steady 55.1 mW.
-- The whole sign-off of both levels on T18, `signoff run --release`, and a
-  hand-off from it.
+- The top's whole sign-off run on T18, `signoff run --release` at both
+  levels, and a hand-off from them.
 - The top's whole run takes about four hours on this machine, most of it in
   the constraint audits of its sdc, constrained and exceptions checks.
 - One mutant survives at each level, and neither can change an output
