@@ -146,6 +146,10 @@ excerpt ``runs/g26_tile_signoff.txt``) with 28 checks: setup +5.6 ps at SS,
 hold +5.7 ps at FF, and a static drop of 0.38% at 49.5 mW, against 0.75% on
 T17.
 
+The top's slack, electrical, corners and parasitics checks pass on T18
+(run G27, excerpt ``runs/g27_top_signoff.txt``): setup +20.3 ps at SS and
+hold +4.1 ps at FF in every mode, against +19.9 and +4.5 ps on T17.
+
 The levels check passes on T18 (run I16): the worst clock cell reads
 11.13 mV on VDD of ``u_tile_6`` against 11.20 mV, which is 1.99% at 1.25
 times virus power, and the worst cell 13.26 mV on VDD of ``u_tile_5``, 2.37%

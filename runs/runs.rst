@@ -243,6 +243,8 @@ F8     cb44443   flat timing on R8 and T18 (CI)                   setup +4.3 ps 
 G26    78e7c0d   whole sign-off run, tile R8 of T18               SIGNOFF PASS, 28 checks: setup +5.6 ps at SS,
                                                                   hold +5.7 ps at FF, IR 0.380% at 49.5 mW,
                                                                   mutants 30 of 30 and 19 of 20
+G27    78e7c0d   sign-off slack, electrical, corners and          all pass: setup +20.3 ps at SS, hold +4.1 ps
+                 parasitics, top T18                              at FF in every mode (54 of 54 items)
 =====  ========  ===============================================  ==============================================
 
 2 Records

@@ -48,7 +48,9 @@ flow (tile +2.4 ps, top +8.2 ps at SS, hold +4.1 ps at FF) and flat (setup
 +4.3 ps, hold +1.8 ps, run F8), with router DRC 0. The tile of T18 is
 signed off: its whole run G26 at `78e7c0d` ends in SIGNOFF PASS with setup
 +5.6 ps, hold +5.7 ps and a static drop of 0.38% at 49.5 mW. The pending
-list is empty. The top's whole sign-off run has not been made on T18.
+list is empty. The top's whole sign-off run has not been made on T18; its
+slack, electrical, corners and parasitics checks pass there (run G27, setup
++20.3 ps at SS, hold +4.1 ps at FF in every mode).
 
 What stays open, here and in the release notes:
 
