@@ -148,7 +148,10 @@ T17.
 
 The top's slack, electrical, corners and parasitics checks pass on T18
 (run G27, excerpt ``runs/g27_top_signoff.txt``): setup +20.3 ps at SS and
-hold +4.1 ps at FF in every mode, against +19.9 and +4.5 ps on T17.
+hold +4.1 ps at FF in every mode, against +19.9 and +4.5 ps on T17. Its
+power and ir checks pass too (run G28, ``runs/g28_top_signoff.txt``): the
+static drop at sign-off's power is 1.420% (9.9 mV) on the worse rail, and
+VDD reads 1.18% at ``u_tile_5``, against 1.563% and 1.446% on T17.
 
 The levels check passes on T18 (run I16): the worst clock cell reads
 11.13 mV on VDD of ``u_tile_6`` against 11.20 mV, which is 1.99% at 1.25

@@ -245,6 +245,9 @@ G26    78e7c0d   whole sign-off run, tile R8 of T18               SIGNOFF PASS, 
                                                                   mutants 30 of 30 and 19 of 20
 G27    78e7c0d   sign-off slack, electrical, corners and          all pass: setup +20.3 ps at SS, hold +4.1 ps
                  parasitics, top T18                              at FF in every mode (54 of 54 items)
+G28    78e7c0d   sign-off power and ir, top T18                   both pass: 533.1 mW with the tiles at 49.5 mW;
+                                                                  ir 1.420% (9.9 mV) on the worse rail, VDD
+                                                                  1.18% at u_tile_5 (1.563% and 1.446% on T17)
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -261,4 +264,4 @@ G27    78e7c0d   sign-off slack, electrical, corners and          all pass: setu
 - `Kit extraction, top ECO and tile M7 straps <r6_eco_grid.rst>`_ (T12 to T17, I9, I10, G14 to G16,
   F7, V6)
 - `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G25, P7, H1, H2)
-- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8, G26, G27)
+- `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8, G26 to G28)

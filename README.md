@@ -50,7 +50,8 @@ signed off: its whole run G26 at `78e7c0d` ends in SIGNOFF PASS with setup
 +5.6 ps, hold +5.7 ps and a static drop of 0.38% at 49.5 mW. The pending
 list is empty. The top's whole sign-off run has not been made on T18; its
 slack, electrical, corners and parasitics checks pass there (run G27, setup
-+20.3 ps at SS, hold +4.1 ps at FF in every mode).
++20.3 ps at SS, hold +4.1 ps at FF in every mode), and so do its power and
+ir checks (run G28, 1.420% against 1.6%, 1.563% on T17).
 
 What stays open, here and in the release notes:
 
