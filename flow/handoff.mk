@@ -6,7 +6,8 @@
 #          build/handoff, listed in MANIFEST.tsv
 # signoff  the whole sign-off of the tile, then of the top, each in its
 #          own folder under build/signoff, where the top's levels check
-#          finds the tile's run
+#          finds the tile's run; SIGNOFF_FLAGS adds options to both runs,
+#          such as --release (the release bars) and --record
 
 .PHONY: handoff signoff
 
@@ -14,6 +15,7 @@ HANDOFF         := $(BUILD)/handoff
 SIGNOFF_RELEASE := $(BUILD)/signoff
 HANDOFF_LEVELS  := ibis_tile ibis_top
 HANDOFF_MODES   := func shift capture
+SIGNOFF_FLAGS   ?=
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -49,10 +51,10 @@ signoff:
 	mkdir -p $(SIGNOFF_RELEASE)
 
 	@set -o pipefail; tile=0; top=0; \
-	$(PINNED) signoff run signoff/ibis_tile.toml -j $(THREADS) --out $(SIGNOFF_RELEASE)/ibis_tile 2>&1 \
+	$(PINNED) signoff run signoff/ibis_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RELEASE)/ibis_tile 2>&1 \
 	  | tee $(SIGNOFF_RELEASE)/ibis_tile.log || tile=$$?; \
 	if [ $$tile -eq 0 ]; then \
-	  $(PINNED) signoff run signoff/ibis_top.toml -j $(THREADS) --out $(SIGNOFF_RELEASE)/ibis_top 2>&1 \
+	  $(PINNED) signoff run signoff/ibis_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RELEASE)/ibis_top 2>&1 \
 	    | tee $(SIGNOFF_RELEASE)/ibis_top.log || top=$$?; \
 	  top_verdict=$$(tail -n 1 $(SIGNOFF_RELEASE)/ibis_top.log); \
 	else \
