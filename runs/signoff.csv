@@ -49,7 +49,7 @@ ibis_top,bench_virus_snoop_slots_pm,1000
 ibis_top,bench_virus_window_holes,0
 ibis_top,bench_window_end_ns,2943.11
 ibis_top,bench_window_start_ns,1515.11
-ibis_top,cell_area_um2,11036.3
+ibis_top,cell_area_um2,10471
 ibis_top,core_area_um2,107724
 ibis_top,die_area_um2,203041
 ibis_top,excepted_endpoints,718
@@ -61,4 +61,4 @@ ibis_top,power_mw,533.222
 ibis_top,setup_slack_ns,0.019928
 ibis_top,synth_cells,32656
 ibis_top,timed_endpoints,108047
-ibis_top,wire_length_um,2.59815e+06
+ibis_top,wire_length_um,2.64992e+06
