@@ -2,6 +2,12 @@
 include = "signoff/ibis_tile.limits.toml"
 design = "designs/ibis_tile.json"
 
+# Power, and with it the static drop, is counted over the workload run's
+# steady virus window, which the bench prints as window_start_ns and
+# window_end_ns: every slot full, alternating data and every clock gate open.
+power.from_ns = "window_start_ns"
+power.to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ibis_tile.sdc"]
