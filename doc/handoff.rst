@@ -276,17 +276,19 @@ Layer  Tile                                         Top
 =====  ===========================================  ============================================
 M1     rails 0.018 wide at 0.54, with M2            rails 0.018 wide at 0.54, with M2
        followpins                                   followpins, joined to M7 by via stacks
-M5     straps 0.12 wide at 5.4, with added straps
-       over the south band and the stage buses
+M5     straps 0.12 wide at 2.7 over the whole
+       tile (two sets at 5.4)
 M6     straps 0.288 wide at 2.7 over the ring
-       stations, 10.8 over the stage buses and
-       5.4 over the rest (the supply pins)
-M7                                                  straps 0.544 wide at 10.368. Over each tile a
-                                                    VDD strap on its middle and VSS straps at
-                                                    -1.376, -0.688, +0.688 and +1.376 um from it,
-                                                    joined to the tile's M6 pins where they cross.
-                                                    Over the spine a VSS and a VDD strap 1.2 um
-                                                    apart, and a 0.288 um pair halfway between
+       stations and 5.4 over the stage buses and
+       the rest (the supply pins)
+M7                                                  straps 0.544 wide at 10.368 over the spine,
+                                                    a VSS and a VDD strap 1.2 um apart, and a
+                                                    0.288 um pair halfway between. Over the
+                                                    tiles, where M7 carries no signal, the pairs
+                                                    repeat at 2.592, and beside each tile's
+                                                    middle the nets alternate 0.688 apart out
+                                                    to 2.752 um; joined to the tile's M6 pins
+                                                    where they cross
 M8                                                  straps 0.48 wide, VDD and VSS in turn, 0.08
                                                     apart
 M9                                                  straps 4.0 wide at 10.0, VDD and VSS 1.0 apart
@@ -304,39 +306,44 @@ any cell and 2% at any clock buffer, both levels together (*ibis-rs
 specification*, section 10.1).
 
 The static drop of both levels at each tile instance is given in the following
-table, at the virus window's power (55.1 mW a tile, run I11) and at 1.25 times
-it, in percent of 0.7 V. The bump offset is the instance's lower-left corner
-from the nearest bump site below and to its left, in um. Each figure adds the
-tile's own drop, at the virus window's activity, to the top's at the tile's
-pins. The limits are 3% at any cell and 2% at a clock cell at 1.25 times virus
-power.
+table, on build T18 at the virus window's power (55.3 mW a tile, run I16)
+and at 1.25 times it, in percent of 0.7 V. The bump offset is the
+instance's lower-left corner from the nearest bump site below and to its
+left, in um, and the worst cell's place is given in um from the tile's
+lower-left corner. Each figure adds the tile's own drop, at the virus
+window's activity, to the top's at the tile's pins. The limits are 3% at any
+cell and 2% at a clock cell at 1.25 times virus power. The table is written
+by ``scripts/ir_table.py`` from the levels check's ``levels.csv`` and
+``tiles.csv``.
 
-=========  ===  ===========  ========  ==========  =========  ===========  ============================
-Instance   Net  Offset       Any cell  Clock cell  Any 1.25x  Clock 1.25x  Worst clock cell
-=========  ===  ===========  ========  ==========  =========  ===========  ============================
-u_tile_0   VDD  35.1, 24.5      2.07%       2.04%      2.59%        2.55%  ``clkbuf_leaf_102_ring_clk``
-u_tile_0   VSS  35.1, 24.5      1.57%       1.44%      1.97%        1.80%  ``clkbuf_leaf_101_ring_clk``
-u_tile_1   VDD  1.0, 24.5       1.64%       1.63%      2.05%        2.03%  ``clkbuf_leaf_102_ring_clk``
-u_tile_1   VSS  1.0, 24.5       1.67%       1.56%      2.08%        1.95%  ``clkbuf_leaf_99_ring_clk``
-u_tile_2   VDD  6.9, 24.5       1.78%       1.76%      2.23%        2.20%  ``clkbuf_leaf_102_ring_clk``
-u_tile_2   VSS  6.9, 24.5       1.62%       1.57%      2.03%        1.96%  ``clkbuf_leaf_102_ring_clk``
-u_tile_3   VDD  12.8, 24.5      1.92%       1.89%      2.40%        2.37%  ``clkbuf_leaf_102_ring_clk``
-u_tile_3   VSS  12.8, 24.5      2.05%       2.05%      2.56%        2.56%  ``clkbuf_leaf_102_ring_clk``
-u_tile_4   VDD  18.7, 24.5      2.31%       2.24%      2.88%        2.80%  ``clkbuf_leaf_102_ring_clk``
-u_tile_4   VSS  18.7, 24.5      2.14%       2.14%      2.68%        2.68%  ``clkbuf_leaf_102_ring_clk``
-u_tile_5   VDD  24.6, 24.5      2.44%       2.33%      3.05%        2.91%  ``clkbuf_leaf_102_ring_clk``
-u_tile_5   VSS  24.6, 24.5      2.09%       2.09%      2.61%        2.61%  ``clkbuf_leaf_102_ring_clk``
-u_tile_6   VDD  30.4, 24.5      2.36%       2.25%      2.95%        2.81%  ``clkbuf_leaf_99_ring_clk``
-u_tile_6   VSS  30.4, 24.5      1.79%       1.79%      2.24%        2.24%  ``clkbuf_leaf_102_ring_clk``
-u_tile_7   VDD  36.3, 24.5      2.15%       2.04%      2.68%        2.55%  ``clkbuf_leaf_102_ring_clk``
-u_tile_7   VSS  36.3, 24.5      1.56%       1.56%      1.95%        1.95%  ``clkbuf_leaf_102_ring_clk``
-=========  ===  ===========  ========  ==========  =========  ===========  ============================
+========  ===  ==========  ========  =========  ==========  =========  ===========  =========================
+Instance  Net  Offset      Any cell  At (x, y)  Clock cell  Any 1.25x  Clock 1.25x  Worst clock cell
+========  ===  ==========  ========  =========  ==========  =========  ===========  =========================
+u_tile_0  VDD  35.1, 24.5  1.48%     78.1, 1.4  1.17%       1.85%      1.47%        ``clkbuf_1_0_0_ring_clk``
+u_tile_0  VSS  35.1, 24.5  1.45%     78.4, 1.6  1.17%       1.81%      1.46%        ``clkbuf_1_0_0_ring_clk``
+u_tile_1  VDD  1.0, 24.5   1.11%     78.1, 1.4  0.83%       1.39%      1.03%        ``clkbuf_1_0_0_ring_clk``
+u_tile_1  VSS  1.0, 24.5   1.52%     78.4, 1.6  1.23%       1.90%      1.54%        ``clkbuf_1_0_0_ring_clk``
+u_tile_2  VDD  6.9, 24.5   1.20%     78.1, 1.4  0.91%       1.50%      1.14%        ``clkbuf_1_0_0_ring_clk``
+u_tile_2  VSS  6.9, 24.5   1.49%     78.5, 1.6  1.22%       1.87%      1.52%        ``clkbuf_1_0_0_ring_clk``
+u_tile_3  VDD  12.8, 24.5  1.34%     78.4, 1.4  1.04%       1.67%      1.30%        ``clkbuf_1_0_0_ring_clk``
+u_tile_3  VSS  12.8, 24.5  1.75%     78.4, 1.6  1.52%       2.19%      1.89%        ``clkbuf_1_0_0_ring_clk``
+u_tile_4  VDD  18.7, 24.5  1.82%     78.1, 1.4  1.52%       2.28%      1.90%        ``clkbuf_1_0_0_ring_clk``
+u_tile_4  VSS  18.7, 24.5  1.79%     78.4, 1.6  1.53%       2.24%      1.91%        ``clkbuf_1_0_0_ring_clk``
+u_tile_5  VDD  24.6, 24.5  1.89%     78.1, 1.4  1.59%       2.37%      1.99%        ``clkbuf_1_0_0_ring_clk``
+u_tile_5  VSS  24.6, 24.5  1.64%     78.4, 1.6  1.45%       2.06%      1.81%        ``clkbuf_1_0_0_ring_clk``
+u_tile_6  VDD  30.4, 24.5  1.89%     78.1, 1.4  1.59%       2.36%      1.99%        ``clkbuf_1_0_0_ring_clk``
+u_tile_6  VSS  30.4, 24.5  1.29%     77.9, 1.6  1.07%       1.61%      1.34%        ``clkbuf_1_0_0_ring_clk``
+u_tile_7  VDD  36.3, 24.5  1.62%     78.1, 1.4  1.30%       2.02%      1.63%        ``clkbuf_1_0_0_ring_clk``
+u_tile_7  VSS  36.3, 24.5  1.05%     78.5, 1.6  0.84%       1.31%      1.05%        ``clkbuf_1_0_0_ring_clk``
+========  ===  ==========  ========  =========  ==========  =========  ===========  =========================
 
-``u_tile_5`` misses 3% on VDD at its worst cell, at 3.05%, and twelve of the
-sixteen rails miss 2% at a clock cell. The worst is ``u_tile_5`` on VDD,
-2.91% at ``clkbuf_leaf_102_ring_clk``. The figures of run I9, which these
-replace, took the tile's own drop at a uniform toggle rate that gave 42.2 mW
-and read every instance within 3%.
+Every instance meets both limits. The worst cell is ``u_tile_5`` on VDD,
+2.37% at 1.25 times, and the worst clock cell ``clkbuf_1_0_0_ring_clk`` of
+``u_tile_5`` and ``u_tile_6`` on VDD, 1.99% at 1.25 times (11.13 mV against
+11.20 mV at virus power). The tile's own drop at its clock cells is 0.44%
+and the top's at the tiles' pins at most 1.32%, over the plan's 1.1% target
+(section 9). On release 1.0 (build T17, run I11) ``u_tile_5`` read 3.05% at
+its worst cell and 2.91% at a clock cell at 1.25 times.
 
 Each instance is mapped at virus power (``ir/u_tile_K.png``) and at 1.25
 times it (``ir/u_tile_K_125.png``), where every drop is taken as 1.25 times
@@ -348,77 +355,76 @@ of each rail's worst cell and worst clock cell.
 8 Results
 =========
 
-The figures below are those of build T17, release 1.0, each with its run in
+The figures below are those of build T18, release 1.1, each with its run in
 *ibis-rs run register*. Timing at sign-off and by the project's flat run is
 given in the following table. Setup is at SS and hold at FF.
 
 =======  =======  ================================  ===========================  ==========
 Level    Mode     Setup at SS                       Hold at FF                   Run
 =======  =======  ================================  ===========================  ==========
-tile     func     +2.3 ps                           +7.1 ps                      G24
-tile     capture  +2.3 ps                           +7.1 ps                      G24
-tile     shift    +9.29 ns                          +7.1 ps                      G24
-top      func     +19.9 ps                          +4.5 ps                      G25
-top      capture  +19.9 ps                          +4.5 ps                      G25
-top      shift    +181.6 ps                         +4.5 ps                      G25
-flat     func     +5.0 ps                           +1.3 ps                      F7
-flat     capture  +5.0 ps                           +1.3 ps                      F7
-flat     shift    +181.6 ps                         +1.3 ps                      F7
+tile     func     +5.6 ps                           +5.7 ps                      G29
+tile     capture  +5.6 ps                           +5.7 ps                      G29
+tile     shift    +9.29 ns                          +5.7 ps                      G29
+top      func     +20.3 ps                          +4.1 ps                      G31
+top      capture  +20.3 ps                          +4.1 ps                      G31
+top      shift    +193.4 ps                         +4.1 ps                      G31
+flat     func     +4.3 ps                           +1.8 ps                      F8
+flat     capture  +4.3 ps                           +1.8 ps                      F8
+flat     shift    +193.1 ps                         +1.8 ps                      F8
 =======  =======  ================================  ===========================  ==========
 
-The tiles' and the top's registers are clocked 493.8 and 498.9 ps after
-``ring_clk`` at SS and 351.2 and 356.5 ps at FF, on the kit's extraction
-(run T17).
+The tiles' and the top's registers are clocked 481.6 and 487.2 ps after
+``ring_clk`` at SS and 340.1 and 344.8 ps at FF, on the kit's extraction
+(run T18).
 
 The cells, areas, power and drop are given in the following table.
 
 ==========================  ===================  ==============================  ==========
 Figure                      Tile                 Top, without the tiles          Run
 ==========================  ===================  ==============================  ==========
-cells after synthesis       38,505               32,664                          G24, G6
-cells after routing         48,019               91,200 with buffers and taps    G24, T17
-SLVT share                  9.6%                 14.9%                           T17
-cell area                   6,883 um2            11,030 um2                      G24, T17
-die                         156.2 x 64.0 um      1,347.7 x 150.7 um              G24, T17
-utilization after routing   72.6%                                                G24
-power, workload run at TT   49.3 mW a tile                                       G24
-power, virus window at TT   55.1 mW              608.0 mW with the tiles         P7
-static drop at sign-off     0.75% VDD, 0.73%     1.446% VDD, 1.563% VSS          G24, G25
+cells after synthesis       38,505               32,656                          G29, G30
+cells after routing         47,988               78,337 with buffers and taps    G29, T18
+SLVT share                  8.9%                 16.1%                           T18
+cell area                   6,884 um2            10,471 um2                      G29, G30
+die                         156.2 x 64.0 um      1,347.7 x 150.7 um              G29, G30
+utilization after routing   72.6%                                                G29
+power, workload run at TT   49.5 mW a tile       533.1 mW with the tiles         G29, G31
+power, virus window at TT   55.3 mW              610.7 mW with the tiles         P8
+static drop at sign-off     0.369% VDD, 0.380%   1.177% VDD, 1.420% VSS          G29, G31
                             VSS
-clock cells' drop, virus    1.10%, own           2.33% with the tile's own, at   I11
-window's power                                   ``u_tile_5``
-snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G24, G25
+clock cells' drop, virus    0.44%, own           1.59% with the tile's own, at   I16
+window's power                                   ``u_tile_5`` and ``u_tile_6``
+snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G29, G31
                             cycles
 ==========================  ===================  ==============================  ==========
 
 9 Open items and limitations
 ============================
 
-The items still open in ``signoff/pending`` are given in the following
-table.
+``signoff/pending`` is empty: no check of either level is listed as open,
+and both release runs applied the release bars (runs G29 and G31).
 
-==========================  ==================================================================  ====
-Item                        Figure                                                              Run
-==========================  ==================================================================  ====
-tile setup, flow reports    -2.2 ps at SS on ``cw_out_data``, where sign-off reads +2.3 ps      R7
-drop at clock cells         2.33% at ``clkbuf_leaf_102_ring_clk`` of ``u_tile_5`` on VDD,       I11
-                            against 1.6%
-==========================  ==================================================================  ====
+The block has these limitations.
 
-The block has these further limitations.
-
-- The virus IR requirement is not met on this build: ``u_tile_5`` reads
-  3.05% on VDD at its worst cell at 1.25 times virus power (section 7). The
-  maps of each instance in the folder were drawn by run I9, with the tile's
-  own drop at 42.2 mW instead of the window's 55.1 mW.
-
-- Sign-off's power averages the whole workload run, 49.3 mW a tile, which is
-  11% below the 55.1 mW of the virus window. At the window's power the
-  project's IR script reads the top's drop at the tiles' pins as 1.64%
-  against 1.6% (run I11). The maps of each instance are drawn at the window's
-  power only. The drop is linear in the current, so 1.25 times virus power
-  gives 1.25 times each figure, but no map at that power is drawn. On the same layout and at sign-off's power the
-  script read 0.7 to 4.0% below sign-off at every tile (T11).
+- The top's drop at the tiles' pins reads 1.32% at the virus window's power
+  (run I16), over the plan's grid target of 1.1%, though within the top's
+  1.6% and with every instance within its limits (section 7). The largest
+  share is the M8 current from each tile's middle to the nearest bump
+  columns: the tile pitch of 165.888 um is not a multiple of the 40 um bump
+  pitch, so each instance sees the bumps at its own offset, and ``u_tile_1``
+  at the best offset reads the least. A pitch on the bump grid has not been
+  tried.
+- The worst clock cell lies 0.07 mV within its limit at virus power (11.13
+  mV against 11.20 mV, run I16), so the margin is thin.
+- Sign-off's power averages the whole workload run, 49.5 mW a tile, which is
+  10% below the 55.3 mW of the virus window, so its ir check (1.420% on the
+  worse rail) does not judge virus power. Sign-off's power and ir checks
+  with the workload counted over the virus window only are recorded as runs
+  G32 to G35: with the window, the
+  tile reads 54.5 mW and 0.493%, and the top 615.9 mW and 1.570% on VSS
+  against 1.6%. Main counts sign-off's power over the window from commit
+  ``b560209`` on; release 1.1 does not. The project's levels check (section 7) takes
+  the virus window's power at both levels.
 - The SDC files tie the port delays to one register clock pin, picked on
   this layout with SS and FF loaded. They hold for this layout only and are
   written again with every hand-off. Sign-off picks its pin again in each of
@@ -427,12 +433,15 @@ The block has these further limitations.
   with ``scan_en`` and ``test_mode`` free. Each view is written in a session
   with one corner loaded, and neither holds the boundary driving cell, since
   the next level drives the inputs itself.
+- The finish stage writes one SPEF a level, and each timing view is written
+  on it with that corner's cells. The hand-off's SPEF of each corner comes
+  from the release sign-off runs.
 - Sign-off times the top with the tile's timing views, so its slack leaves
   out paths inside the tiles. Flat timing covers both levels (section 8).
 - Sign-off's DRC deck reads sampled windows of each die (36 of 112 at the
   tile, 432 of 2,160 at the top).
-- Two mutants survive at each level (*ibis-rs run register*, record of
-  benches and mutants). Two of them change only when ``cl_din_ready`` rises,
-  for which the interface gives no rule.
-- The top's leaf registers spread over 23 ps at SS, because the delay
-  chains are balanced on the router's extraction before the ECO stage.
+- One mutant survives at each level (*ibis-rs run register*, record of
+  benches and mutants), and neither can change an output.
+- The top's leaf registers spread over 24 ps at SS (474.8 to 498.2 ps, run
+  T18), because the delay chains are balanced on the router's extraction
+  before the ECO stage.

@@ -6,16 +6,102 @@
 ibis-rs release notes
 =====================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is commit ``a18070b``. Its layout is build T18, which the CI
+clone of commit ``cb44443`` made. The commits after ``cb44443`` change no
+RTL, constraint or layout script. Both levels are signed off on it with the
+release bars applied, and it meets the virus IR requirement (section 1.3).
+Against release 1.0 it changes the power grids of both levels and the
+levels check, which now takes the tile's own drop at the virus window's
+activity (*ibis-rs run register*, record of the virus power in the levels
+check and both grids).
+
+1.1 Contents
+------------
+
+The release contains the following, each built by the make target given in
+*ibis-rs hand-off notes*, section 2.1. The hand-off folder of run H3 holds
+them, listed in its manifest.
+
+- The RTL, frozen at commit ``ab636dc``, and the benches of both levels,
+  with the ready rule of the data input port.
+- ``ibis_tile``: routed, filled and streamed layout, scan netlist, abstract
+  LEF and Liberty views at SS, TT and FF.
+- ``ibis_top``: routed and filled layout with the eight tiles merged into its
+  GDS, scan netlist and views.
+- SPEF of each level at SS, TT and FF from the release sign-off runs, and SDC
+  of each level in func, shift and capture.
+- Chain definition files of both levels, the virus activity of each level on
+  its final netlist with its power, and the static drop maps of each tile
+  instance at virus power and at 1.25 times it, with each rail's bump pads
+  drawn, and a CSV of every cell pin's drop.
+
+1.2 Sign-off
+------------
+
+The verdicts of the release sign-off runs are given in the following table.
+Both ran ``signoff run --release`` with ``-j 8`` on the build of the clean
+CI clone.
+
+=========  =====  ========  ==============================================
+Level      Run    Commit    Verdict
+=========  =====  ========  ==============================================
+ibis_tile  G29    d39efb4   SIGNOFF PASS, 28 checks passed, release bars
+ibis_top   G31    a18070b   SIGNOFF PASS, 30 checks passed, release bars
+=========  =====  ========  ==============================================
+
+The files that the tile's checks read are the same at ``d39efb4`` and
+``a18070b``: the commit between them renews the top's size, placement and
+routing figures in ``runs/signoff.csv`` (run G30). G31's levels check read
+the tile's run G29. ``signoff/pending`` is empty at both commits.
+
+1.3 Virus IR
+------------
+
+The project's levels check takes both levels at the virus window's power
+(55.3 mW a tile, 610.7 mW with the tiles at TT) and adds each tile's own drop
+to the top's at that instance's pins (run I16). At 1.25 times virus power the
+worst instance reads, per rail:
+
+====  ======================  =========================================
+Rail  Any cell (limit 3%)     Clock cell (limit 2%)
+====  ======================  =========================================
+VDD   2.37%, ``u_tile_5``     1.99%, ``u_tile_5`` and ``u_tile_6``
+VSS   2.24%, ``u_tile_4``     1.91%, ``u_tile_4``
+====  ======================  =========================================
+
+*ibis-rs hand-off notes*, section 7, gives every instance with its bump
+offset.
+
+1.4 Open items
+--------------
+
+These items are open in release 1.1.
+
+- The top's drop at the tiles' pins reads 1.32% at the virus window's power,
+  over the plan's 1.1% grid target. The tile pitch is not on the bump grid.
+- The worst clock cell lies 0.07 mV within its limit at virus power.
+- Sign-off's power, and so its ir check, averages the whole workload run,
+  49.5 mW a tile, 10% below the virus window. Main counts it over the
+  window from commit ``b560209`` on, and there the top reads 1.570% on VSS
+  against 1.6% (run G35); no whole run of the top was made so.
+- One mutant survives at each level, and neither can change an output.
+- The top's leaf registers spread over 24 ps at SS, and the trunk steps
+  around the spine's via stacks.
+- Sign-off's DRC deck ran on sampled windows of each die.
+
+2 Release 1.0
 =============
 
 Release 1.0 is commit ``2e3f60c``. Its layout is build T17, which the CI
 clone of commit ``6edc911`` made, with both GDS files streamed again at
 commit ``3040958`` so that they hold no dates. The commits after ``6edc911``
 change no RTL, constraint or layout script. Both levels are signed off on
-it, and it does not meet the virus IR requirement (section 1.3).
+it, and it does not meet the virus IR requirement (section 2.3).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the following, each built by the make target given in
@@ -33,7 +119,7 @@ them, listed in its manifest.
   its final netlist with its power, and the static drop maps of each tile
   instance.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The verdicts of the release sign-off runs are given in the following table.
@@ -53,7 +139,7 @@ G25's levels check read the tile's run G22, whose GDS and RTL are those of
 G24. ``signoff run --release`` was not run, because ``signoff/pending`` is
 not empty.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 These bars are open in release 1.0.

@@ -248,6 +248,32 @@ G27    78e7c0d   sign-off slack, electrical, corners and          all pass: setu
 G28    78e7c0d   sign-off power and ir, top T18                   both pass: 533.1 mW with the tiles at 49.5 mW;
                                                                   ir 1.420% (9.9 mV) on the worse rail, VDD
                                                                   1.18% at u_tile_5 (1.563% and 1.446% on T17)
+G29    d39efb4   whole sign-off run, tile R8 of T18, with         SIGNOFF PASS with the release bars, 28
+                 --release                                        checks: setup +5.6 ps at SS, hold +5.7 ps at
+                                                                  FF, IR 0.380% at 49.5 mW, 1,354 s
+G30    d39efb4   sign-off size, placement and routing, top T18,   all pass; cell area 10,471 um2 (11,036 on
+                 with --record                                    T17), wire 2.650 m, renewed in
+                                                                  runs/signoff.csv at a18070b
+P8     cb44443   virus activity of both levels on the final       tile 55.29 mW (69.11 mW at 1.25 times), top
+                 netlists of T18 (CI), power at TT over the       610.72 mW with the tiles (763.40 mW); the
+                 steady window                                    top's report was written at d39efb4
+G31    a18070b   whole sign-off run, top T18, with --release      SIGNOFF PASS with the release bars, 30
+                                                                  checks: setup +20.3 ps at SS, hold +4.1 ps at
+                                                                  FF, ir 1.420%, 533.1 mW, drc on 432 of 2,160
+                                                                  windows, 13,758 s
+G32    d39efb4   sign-off power and ir, tile T18, power over the  54.49 mW, static drop 0.493%; trial, the
+                 virus window (configuration not committed)       window added in a clone
+G33    d39efb4   sign-off power and ir, top T18, power over the   615.9 mW, ir 1.297% VDD, 1.570% VSS; trial,
+                 virus window, tiles at G32's power by            tiles at 54.487 mW by power.macro_mw
+                 power.macro_mw (not committed)
+G34    b560209   whole sign-off run, tile T18, power over the     SIGNOFF PASS, 27 checks: 54.49 mW, static
+                 virus window, with --record                      drop 0.493% VDD, 0.490% VSS; setup +5.6 ps,
+                                                                  hold +5.7 ps
+G35    b560209   sign-off power and ir, top T18, power over the   both pass: 615.9 mW with the tiles at 54.49
+                 virus window, with --record, G34 beside it       mW (G34); ir 1.297% VDD at u_tile_5, 1.570%
+                                                                  VSS at u_tile_4
+H3     a18070b   make handoff on the build of T18, release 1.1    67 files, tree clean; both verdicts SIGNOFF
+                                                                  PASS (tile G29, top G31)
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -265,3 +291,4 @@ G28    78e7c0d   sign-off power and ir, top T18                   both pass: 533
   F7, V6)
 - `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G25, P7, H1, H2)
 - `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8, G26 to G28)
+- `Release sign-off of build T18 <r9_release.rst>`_ (G29 to G35, P8, H3)
