@@ -401,8 +401,10 @@ snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles         
 9 Open items and limitations
 ============================
 
-``signoff/pending`` is empty: no check of either level is listed as open,
-and both release runs applied the release bars (runs G29 and G31).
+``signoff/pending`` is empty at release 1.1: no check of either level is
+listed as open, and both release runs applied the release bars (runs G29
+and G31). After the release it lists the grid target of the first item
+below as ``ibis_top_levels_grid``.
 
 The block has these limitations.
 

@@ -103,7 +103,9 @@ in the following table.
 | Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | T18 |
 | DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G29, G31 |
 
-Nothing is listed in [signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending) was empty at release 1.1. Main lists one
+row after it, `ibis_top_levels_grid`: the plan's 1.1% grid target, missed
+at 1.32% after three grid changes (runs I12 to I14, I16).
 
 
 ## Building
