@@ -33,6 +33,10 @@ $(IR_TOP)/ir/tiles.csv: $(IR_TOP)/$(TOP_STAGE)/ibis_top.odb $(IR_TOP)/pdn/VDD.fe
 	$(call layout,flow/top/ir.tcl,$(@D)/ir.log,TOP_STAGE=$(TOP_STAGE) \
 	  IR_SAIF=$(ACTIVITY_DIR)/ibis_top.saif IR_TILE_POWER=$(ACTIVITY_DIR)/ibis_tile_power.rpt)
 
+# The feed boxes are written beside sign-off's sources (make top-sources).
+$(IR_TOP)/pdn/VDD.feeds.csv $(IR_TOP)/pdn/VSS.feeds.csv: $(IR_TOP)/pdn/power_sources.toml
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
 # Node voltages of both decks, one process a net and network
 $(IR_TOP)/ir/VDD.crossings.csv: $(IR_TOP)/ir/tiles.csv $(IR_LEVELS)
 	$(PINNED) python3 $(IR_LEVELS) solve $(@D) > $(@D)/solve.log 2>&1 || { cat $(@D)/solve.log; exit 1; }
