@@ -414,8 +414,11 @@ The block has these limitations.
   share is the M8 current from each tile's middle to the nearest bump
   columns: the tile pitch of 165.888 um is not a multiple of the 40 um bump
   pitch, so each instance sees the bumps at its own offset, and ``u_tile_1``
-  at the best offset reads the least. A pitch on the bump grid has not been
-  tried.
+  at the best offset reads the least. A trial at placement with the pitch
+  on the bump grid (159.84 um, channels of 3.6 um, run I18) read 0.96% with
+  the tiles' current alone, against 1.31% for this layout read the same way;
+  the requirements fix the tile row off the bump pitch, so the layout keeps
+  it.
 - The worst clock cell lies 0.07 mV within its limit at virus power (11.13
   mV against 11.20 mV, run I16), so the margin is thin.
 - Sign-off's power averages the whole workload run, 49.5 mW a tile, which is

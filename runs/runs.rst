@@ -48,8 +48,9 @@ T14    ab9fc72   top, spine pairs kept, joined  route       +22.7     0         
 T15    ab9fc72   top, sets 0.5 um apart, ECO    finish      -6.8      -17.2     +3.7        3      0            11,030, 91,200 cells
 T16    e717887   top, ECO margin 20 ps          finish      -2.1      -6.5      +3.3        3      0            11,030, 91,200 cells
 T17    6edc911   top, ECO a corner a session    finish      +1.2      0         +4.0        3      0            11,030, 91,200 cells
-R8     cb44443   tile, M5 at 2.7, bus M6 at 5.4 finish      +2.4      0         +4.1        2      0            6,884, 47,987 cells
+R8     cb44443   tile, M5 2.7 um, bus M6 5.4    finish      +2.4      0         +4.1        2      0            6,884, 47,987 cells
 T18    cb44443   top on R8, M7 pairs at 2.592   finish      +8.2      0         +4.1        2      0            10,465, 78,337 cells
+T19    028bc8e   T18's scripts, clean clones    finish      +8.2      0         +4.1        2      0            10,465, 78,337 cells
 =====  ========  =============================  ==========  ========  ========  ==========  =====  ===========  ==========================
 
 The overflow of P5 is a trial global route at the kit's layer derating, run
@@ -66,7 +67,9 @@ built from the scripts of the commit named while its grid was being drawn:
 T12 carried the tiles' M7 straps down into the spine, and T14 joined the
 spine's and the tiles' straps end to end, which the router counted as 524
 shapes that are not rectangles. From T15 on the slack is that of the kit's
-extraction, and T17 is the build of the CI run of its commit.
+extraction, and T17 is the build of the CI run of its commit. T19 is the
+rebuild of T18's scripts from nothing in two clean clones of its commit,
+whose layouts have equal checksums; its tile reads as R8.
 
 The function runs are given in the following table.
 
@@ -274,6 +277,19 @@ G35    b560209   sign-off power and ir, top T18, power over the   both pass: 615
                                                                   VSS at u_tile_4
 H3     a18070b   make handoff on the build of T18, release 1.1    67 files, tree clean; both verdicts SIGNOFF
                                                                   PASS (tile G29, top G31)
+P9     028bc8e   virus activity of both levels on the final       tile 55.29 mW (69.11 mW at 1.25 times), top
+                 netlists of T19, power at TT over the steady     610.72 mW with the tiles (763.40 mW), as P8
+                 window
+F9     028bc8e   flat timing on T19 (CI dry run)                  setup +4.3 ps in func and capture, hold +1.8
+                                                                  ps in every mode, as F8
+I17    028bc8e   IR of both levels on T19 (CI dry run)            passes as I16: worst clock cell 1.59%, worst
+                                                                  cell 1.89%, tile 0.44%, top 1.32%
+G37    028bc8e   whole sign-off run, tile T19, make signoff       SIGNOFF PASS, 28 checks: setup +5.6 ps at SS,
+                                                                  hold +5.7 ps at FF, 54.49 mW, static drop
+                                                                  0.493% VDD, 0.490% VSS, 1,453 s
+I18    028bc8e   trial at placement: tile pitch on the bump grid  top at the tiles' pins, tiles' current only:
+                 (159.84 um), patch runs/i18_bump_pitch.patch     0.74% VDD, 0.96% VSS, against 1.31% and
+                                                                  1.29% on T19 read the same way
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -292,3 +308,5 @@ H3     a18070b   make handoff on the build of T18, release 1.1    67 files, tree
 - `Whole sign-off of both levels <r7_signoff.rst>`_ (G20 to G25, P7, H1, H2)
 - `Virus power in the levels check and both grids <r8_grid.rst>`_ (I11 to I16, R8, T18, F8, G26 to G28)
 - `Release sign-off of build T18 <r9_release.rst>`_ (G29 to G35, P8, H3)
+- `Build T19, make signoff and release 1.2 <r10_rebuild.rst>`_ (T19, P9, F9, I17, G37, G38, I18, I19,
+  H4)
