@@ -8,8 +8,11 @@
 #                       top's cells, added to the tile's own at every copy,
 #                       with a map of each copy
 # ir-levels-selftest    the levels check on scaled and broken copies of its inputs
+# top-ir-agreement      the top's analysis at the currents of the top sign-off
+#                       run SIGNOFF_TOP, set beside that run's ir figures
+# ir-agreement-selftest the comparison on a copy whose drops are 10% high
 
-.PHONY: tile-ir top-ir-levels ir-levels-selftest
+.PHONY: tile-ir top-ir-levels ir-levels-selftest top-ir-agreement ir-agreement-selftest
 
 IR_TILE      := $(BUILD)/ibis_tile
 IR_TOP       := $(BUILD)/ibis_top
@@ -95,3 +98,37 @@ ir-levels-selftest: $(IR_TOP)/ir/VDD.crossings.csv $(IR_TILE)/ir/ibis_tile.ir
 	  if [ $$status -ne 1 ] || ! grep -q 'unparsed line' $(IR_TEST)/deck/solve.log; then \
 	    cat $(IR_TEST)/deck/solve.log; echo "selftest: deck gave exit $$status, not 1"; exit 1; \
 	  fi; echo "selftest: deck exits $$status: $$(cat $(IR_TEST)/deck/solve.log)"
+
+# ----------------------------------------------------------------------------
+# Agreement with sign-off
+# ----------------------------------------------------------------------------
+
+# The top's analysis takes each instance's power from the sign-off run's
+# table, and each tile the power of the tile's sign-off run, which the top's
+# run adds to each copy, so that both solve the same currents. Only the
+# network model differs, which is what the comparison judges.
+SIGNOFF_TOP  ?= $(BUILD)/signoff/ibis_top
+SIGNOFF_TILE ?= $(BUILD)/signoff/ibis_tile
+IR_AGREE     := $(IR_TOP)/ir_agreement
+
+$(IR_AGREE)/tiles.csv: $(IR_TOP)/$(TOP_STAGE)/ibis_top.odb $(IR_TOP)/pdn/VDD.feeds.csv $(IR_TOP)/pdn/VSS.feeds.csv \
+                       $(SIGNOFF_TOP)/power/instances.tsv $(SIGNOFF_TILE)/report.json flow/top/ir.tcl flow/top/settings.tcl
+	tile_mw=$$(python3 scripts/ir_agreement.py --tile-mw $(SIGNOFF_TILE)) && \
+	$(call layout,flow/top/ir.tcl,$(@D)/ir.log,TOP_STAGE=$(TOP_STAGE) \
+	  IR_OUT=$(@D) IR_INSTANCE_POWER=$(SIGNOFF_TOP)/power/instances.tsv IR_TILE_MW=$$tile_mw)
+
+$(IR_AGREE)/worst.csv: $(IR_AGREE)/tiles.csv $(IR_LEVELS)
+	$(PINNED) python3 $(IR_LEVELS) solve $(@D) > $(@D)/solve.log 2>&1 || { cat $(@D)/solve.log; exit 1; }
+
+top-ir-agreement: $(IR_AGREE)/worst.csv
+	$(PINNED) python3 scripts/ir_agreement.py $(IR_AGREE) $(SIGNOFF_TOP) | tee $(IR_AGREE)/agreement.rpt
+
+# The same figures with the project's drops 10% high must fail.
+ir-agreement-selftest: $(IR_AGREE)/worst.csv
+	@rm -rf $(IR_AGREE)/selftest && mkdir -p $(IR_AGREE)/selftest
+	@cp $(IR_AGREE)/ibis_top.ir $(IR_AGREE)/tile_drops.csv $(IR_AGREE)/selftest/
+	@awk -F, -v OFS=, 'NR > 1 { $$2 = sprintf("%.4f", 1.1 * $$2) } 1' $(IR_AGREE)/worst.csv > $(IR_AGREE)/selftest/worst.csv
+	@status=0; $(PINNED) python3 scripts/ir_agreement.py $(IR_AGREE)/selftest $(SIGNOFF_TOP) > $(IR_AGREE)/selftest/check.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL: 2 of 2 nets' $(IR_AGREE)/selftest/check.log; then \
+	    cat $(IR_AGREE)/selftest/check.log; echo "selftest: 10% high gave exit $$status, not 1 on both nets"; exit 1; \
+	  fi; echo "selftest: 10% high exits $$status: $$(grep '^FAIL' $(IR_AGREE)/selftest/check.log)"

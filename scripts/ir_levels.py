@@ -13,8 +13,9 @@ of its own, tied to the middle of each of its pin shapes, as in sign-off's
 analysis. solve finds the voltage of every node twice: on the deck alone,
 with the top's cells, to check its reading against the tool's voltages,
 and with the tiles' nodes and currents added. It writes tile_drops.csv
-(the drop at each tile's node) and NET.crossings.csv (the drop at each node
-of the tiles' M6 pins under an M7 via). check adds, at every tile copy, the top's drop
+(the drop at each tile's node), worst.csv (each net's worst node) and
+NET.crossings.csv (the drop at each node of the tiles' M6 pins under an M7
+via). check adds, at every tile copy, the top's drop
 interpolated from those crossings to the tile's own drop at each clock cell
 and at each cell pin, writes levels.rpt, levels.csv, clock_levels.csv and,
 for each copy, the drop at every cell pin (COPY.csv) and maps at virus
@@ -349,6 +350,7 @@ def command_solve(top_ir):
               for net_name, part, offset, iterations, checked in results}
 
     rows = []
+    worst_rows = []
     for net_name in NETS:
         deck = top_ir / f"{net_name}.sp"
         network = build_network(deck, middles[net_name], tiles, volts)
@@ -371,6 +373,12 @@ def command_solve(top_ir):
               f"{matched} cell pins within {agreed * 1e6:.2f} uV of the tool, {len(crossings)} crossing nodes")
         print(f"{net_name}: worst drop {drop[worst]:.3f} mV ({100 * drop[worst] / 1000 / volts:.3f}%) "
               f"at {list(network['index'])[worst]}")
+        worst_rows.append((net_name, drop[worst], list(network["index"])[worst]))
+
+    with open(top_ir / "worst.csv", "w") as target:
+        target.write("net,drop_mv,node\n")
+        for row in worst_rows:
+            target.write("{},{:.4f},{}\n".format(*row))
 
     with open(top_ir / "tile_drops.csv", "w") as target:
         target.write("instance,net,drop_mv\n")

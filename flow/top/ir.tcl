@@ -10,7 +10,18 @@ set stage        [setting_from_env TOP_STAGE place]
 set activity_dir [file dirname $build_dir]/activity
 set saif_file    [setting_from_env IR_SAIF $activity_dir/$design.saif]
 set tile_report  [setting_from_env IR_TILE_POWER $activity_dir/${tile_cell}_power.rpt]
-set ir_dir       $build_dir/ir
+set ir_dir       [setting_from_env IR_OUT $build_dir/ir]
+# Given sign-off's table of each instance's power (power/instances.tsv of a
+# top run), every cell and every tile takes that power in place of the
+# virus activity, so that the drops can be set beside sign-off's ir figures
+# at the same currents.
+set inst_table   [setting_from_env IR_INSTANCE_POWER ""]
+# Sign-off's table gives each tile 0 W and adds its own run's power, which
+# IR_TILE_MW then gives, in mW.
+set table_tile_mw [setting_from_env IR_TILE_MW ""]
+if {$inst_table ne "" && ![string is double -strict $table_tile_mw]} {
+  error "ir: IR_INSTANCE_POWER needs IR_TILE_MW, the tiles' own power in mW"
+}
 file mkdir $ir_dir
 
 read_db $build_dir/$stage/$design.odb
@@ -63,41 +74,90 @@ set dbu   [$block getDbUnitsPerMicron]
 # Virus power
 # ----------------------------------------------------------------------------
 
-# The top's cells take the activity of the virus window on the final
-# netlist. Every pin but those of taps and fillers must be annotated.
-read_saif -scope ${design}_tb/dut $saif_file
-with_output_to_variable annotation { report_activity_annotation }
-if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
-  error "ir: activity annotation not understood:\n$annotation"
-}
-if {![regexp {saif\s+(\d+)} $annotation -> annotated]} { set annotated 0 }
-if {$unannotated > 0.01 * ($annotated + $unannotated)} {
-  error "ir: $unannotated of [expr {$annotated + $unannotated}] pins have no activity from $saif_file"
-}
+if {$inst_table eq ""} {
+  # The top's cells take the activity of the virus window on the final
+  # netlist. Every pin but those of taps and fillers must be annotated.
+  read_saif -scope ${design}_tb/dut $saif_file
+  with_output_to_variable annotation { report_activity_annotation }
+  if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+    error "ir: activity annotation not understood:\n$annotation"
+  }
+  if {![regexp {saif\s+(\d+)} $annotation -> annotated]} { set annotated 0 }
+  if {$unannotated > 0.01 * ($annotated + $unannotated)} {
+    error "ir: $unannotated of [expr {$annotated + $unannotated}] pins have no activity from $saif_file"
+  }
 
-# Each tile takes its own virus power.
-set source [open $tile_report]
-set found [regexp -line {^power_mw\s+([0-9.]+)$} [read $source] -> tile_mw]
-close $source
-if {!$found} { error "ir: no power_mw line in $tile_report" }
+  # Each tile takes its own virus power.
+  set source [open $tile_report]
+  set found [regexp -line {^power_mw\s+([0-9.]+)$} [read $source] -> tile_mw]
+  close $source
+  if {!$found} { error "ir: no power_mw line in $tile_report" }
+
+} else {
+  # One row an instance: instance, cell, internal_w, switching_w,
+  # leakage_w, total_w. Names are compared without escapes.
+  set table_watts [dict create]
+  set source [open $inst_table]
+  set header [split [gets $source] \t]
+  if {[lindex $header 0] ne "instance" || [lindex $header end] ne "total_w"} {
+    error "ir: $inst_table: header not understood: $header"
+  }
+  set line_number 1
+  while {[gets $source line] >= 0} {
+    incr line_number
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $header] || ![string is double -strict [lindex $fields end]]} {
+      error "ir: $inst_table line $line_number not understood: $line"
+    }
+    dict set table_watts [lindex $fields 0] [lindex $fields end]
+  }
+  close $source
+}
 
 # The tiles draw nothing in the tool's analysis, which spreads a block's
 # current along its pin shapes. The solver adds each tile's current at the
 # middle of each of its pin shapes, where sign-off's analysis draws it.
+# With sign-off's table, every other instance takes its row too, and one
+# without a row stops the analysis.
 set tiles {}
+set tile_mws [dict create]
+set table_own 0.0
+set unlisted {}
 foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set listed [expr {$inst_table ne "" && [dict exists $table_watts $name]}]
+  if {$inst_table ne "" && !$listed} {
+    lappend unlisted $name
+    continue
+  }
   if {[[$inst getMaster] getName] eq $tile_cell} {
     lappend tiles $inst
     set_pdnsim_inst_power -inst [$inst getName] -power 0
+    if {$listed} {
+      dict set tile_mws [$inst getName] [expr {1000.0 * [dict get $table_watts $name] + $table_tile_mw}]
+    } else {
+      dict set tile_mws [$inst getName] $tile_mw
+    }
+  } elseif {$listed} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $table_watts $name]
+    set table_own [expr {$table_own + [dict get $table_watts $name]}]
   }
+}
+if {[llength $unlisted] > 0} {
+  error "ir: [llength $unlisted] instances have no row in $inst_table, such as [lrange $unlisted 0 4]"
 }
 if {[llength $tiles] != $stops} {
   error "ir: [llength $tiles] copies of $tile_cell, not $stops"
 }
 
 report_power > $ir_dir/$design.power.rpt
-set groups    [sta::design_power [sta::cmd_scene]]
-set own_power [expr {[lindex $groups 3] - [lindex $groups 19]}]
+if {$inst_table eq ""} {
+  set groups    [sta::design_power [sta::cmd_scene]]
+  set own_power [expr {[lindex $groups 3] - [lindex $groups 19]}]
+} else {
+  set own_power $table_own
+}
+set tile_mw [tcl::mathfunc::max {*}[dict values $tile_mws]]
 
 # ----------------------------------------------------------------------------
 # Tiles and their pin middles
@@ -111,7 +171,7 @@ foreach inst $tiles {
   foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
     lappend row [format %.3f [expr {$edge / double($dbu)}]]
   }
-  lappend row $tile_mw
+  lappend row [format %.4f [dict get $tile_mws [$inst getName]]]
   puts $target [join $row ,]
 }
 close $target
@@ -176,9 +236,9 @@ foreach net_name {VDD VSS} {
 
 set target [open $ir_dir/$design.ir w]
 foreach {name value} [list stage $stage dbu $dbu supply_volts $supply_volts \
-                        tile_power_mw $tile_mw own_power_mw [format %.2f [expr {1000 * $own_power}]]] {
+                        tile_power_mw [format %.4f $tile_mw] own_power_mw [format %.2f [expr {1000 * $own_power}]]] {
   puts $target "$name $value"
 }
 close $target
-puts [format "ir: %s at the %s stage, own cells %.2f mW, each tile %.2f mW" \
+puts [format "ir: %s at the %s stage, own cells %.2f mW, each tile at most %.2f mW" \
         $design $stage [expr {1000 * $own_power}] $tile_mw]
