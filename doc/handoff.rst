@@ -429,7 +429,9 @@ The block has these limitations.
   tile reads 54.5 mW and 0.493%, and the top 615.9 mW and 1.570% on VSS
   against 1.6%. Main counts sign-off's power over the window from commit
   ``b560209`` on; release 1.1 does not. The project's levels check (section 7) takes
-  the virus window's power at both levels.
+  the virus window's power at both levels. Given sign-off's own currents,
+  the project's top analysis reads within 4.0% of sign-off's ir figure on
+  each net (run I19), which is what its per-instance figures rest on.
 - The SDC files tie the port delays to one register clock pin, picked on
   this layout with SS and FF loaded. They hold for this layout only and are
   written again with every hand-off. Sign-off picks its pin again in each of

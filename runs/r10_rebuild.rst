@@ -101,3 +101,61 @@ requirements fix, so it is not taken into the design: the grid target
 stays listed in ``signoff/pending`` with this finding. With the row as it
 is, the three grid changes tried (I12 to I14) brought it to 1.32% and no
 further.
+
+4 make signoff
+==============
+
+``make signoff`` (``-j 8``) ran in the release clone once T19 was built,
+beside the CI dry run: the tile's whole run G37 and then the top's whole
+run G38, each in its own folder under ``build/signoff``, with sign-off's
+power counted over the virus window at both levels.
+
+- G37, ``ibis_tile``: SIGNOFF PASS with 28 checks in 1,453 s; setup +5.6 ps
+  at SS and hold +5.7 ps at FF in every mode, 54.49 mW, static drop 0.493%
+  on VDD and 0.490% on VSS against 0.8%, mutants as G34. Excerpt
+  ``g37_tile_signoff.txt``.
+- G38, ``ibis_top``: had passed 26 checks when this record was written, in this
+  order of ending: function checks (938 s), grid, drc (4,542 s), lvs,
+  crossings, placement, parasitics, electrical, slack (54 of 54 items,
+  6,150 s), corners, power (4 of 4 items, 615.9 mW with each tile at G37's
+  54.49 mW, 11,056 s), macros, the constraint audits (14,166 s) and ir
+  (1.297% on VDD at ``u_tile_5`` and 1.570% on VSS at ``u_tile_4``
+  against 1.6%, 14,707 s). Its routing check, which runs OpenROAD's DRC
+  engine strip by strip, and its levels, goals and record checks had not
+  reported, so the run has no verdict in this record.
+
+5 The drop analysis at sign-off's currents
+==========================================
+
+Until now the project's top analysis and sign-off's ir check were set side
+by side at different powers (*Release sign-off of build T18*, section 3:
+the analysis took each tile at 55.29 mW and the top's cells at their own
+activity, 168 mW, where sign-off took 54.49 mW and 180.05 mW), and read
+5.5% above sign-off on VDD and 2.5% below on VSS. ``make top-ir-agreement``
+now gives the analysis sign-off's currents: each of the top's instances
+takes its row of the top run's ``power/instances.tsv``, and each tile the
+power of the tile's run, which the top's run adds to each copy. Only the
+network models then differ.
+
+Run I19 reads G38's table and G37's power on T19 (``make
+build/ibis_top/ir_agreement/worst.csv``): 180.05 mW of the top's own cells
+and 54.49 mW a tile. The worst drop of each net, in mV at 0.7 V:
+
+====  ======================  =========================  ==========
+Net   Analysis                Sign-off, G38's ir check   Difference
+====  ======================  =========================  ==========
+VDD   9.444, ``u_tile_5``     9.077, ``u_tile_5``        +4.0%
+VSS   10.564, ``u_tile_4``    10.989, ``u_tile_4``       -3.9%
+====  ======================  =========================  ==========
+
+Both lie within 5% of sign-off's figure, so the per-instance and clock
+cell figures of the levels check (I17) rest on an analysis that agrees with
+sign-off. At single tiles the two differ more where the drop is small
+(``u_tile_1`` on VDD: 3.97 mV against sign-off's worst pin of 3.34 mV),
+since the analysis reads a tile's drop at the node behind its pin links and
+sign-off at the pins themselves. ``scripts/ir_agreement.py`` takes sign-off's figures from the run's
+``report.json``, which G38 writes only when it ends; the sign-off column
+above was read from G38's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+(worst pins 9.077 mV and 10.989 mV, which are 1.297% and 1.570% of 0.7 V),
+and ``make top-ir-agreement`` and its self-test have not run to their end
+on G38.

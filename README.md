@@ -45,6 +45,21 @@ and the worst clock cell 1.99% against 2% (`u_tile_5` and `u_tile_6`, VDD);
 per rail, VDD 2.37% and 1.99%, VSS 2.24% and 1.91% (`u_tile_4`). Timing is
 closed at both levels and flat (setup +4.3 ps, hold +1.8 ps, run F8).
 
+Main was rebuilt from nothing at commit `028bc8e` as build T19, in a clean
+clone and in a CI dry run (34 of 34 steps passed): the layouts of both
+clones have equal checksums, and the layout pictures and every figure equal
+T18's ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)). There `make signoff`
+ran from the clean clone with sign-off's power over the virus window: the
+tile's run G37 ends in SIGNOFF PASS with 28 checks (static drop 0.493% at
+54.5 mW). The top's run G38 (`-j 8`), started after it,
+had passed 26 checks by the time this was written, among them slack,
+electrical, power (615.9 mW with the tiles), ir (1.297% on VDD, 1.570% on
+VSS against 1.6%), drc, lvs and the constraint audits, and its routing,
+levels, goals and record checks were still running; it has no verdict
+here. The project's drop analysis, given the same currents as G38's ir
+check (`make top-ir-agreement`), reads 9.444 mV on VDD and 10.564 mV on
+VSS, within 4.0% of sign-off's 9.077 mV and 10.989 mV (run I19).
+
 Release 1.0 (commit `2e3f60c`, build T17) was signed off at both levels and
 misses the virus IR requirement: `u_tile_5` reads 3.05% at 1.25 times on VDD
 (run I11). Its notes stay in the release notes.
@@ -52,17 +67,20 @@ misses the virus IR requirement: `u_tile_5` reads 3.05% at 1.25 times on VDD
 What stays open, here and in the release notes:
 
 - The top's part of the drop at the tiles' pins reads 1.32% at the virus
-  window's power, over the plan's 1.1% target (within the top's 1.6%). Most
-  of it is the M8 current from each tile's middle to the bump columns, since
-  the tile pitch is not on the 40 um bump grid.
+  window's power, over the plan's 1.1% target (within the top's 1.6%), and
+  is listed in [signoff/pending](signoff/pending). Most of it is the M8
+  current from each tile's middle to the bump columns, since the tile pitch
+  is not on the 40 um bump grid. A trial at placement with the pitch on the
+  grid read 0.96% with the tiles' current alone (run I18), but the
+  requirements fix the tile row off the bump pitch, so the layout keeps it.
 - The worst clock cell lies 0.07 mV within its limit at virus power.
 - In release 1.1, sign-off's power, and so its ir check, averages the whole
   workload run (49.5 mW a tile), 10% below the virus window. Main counts it
   over the window from commit `b560209` on: the tile's whole run G34 ends in
   SIGNOFF PASS at 54.5 mW with a drop of 0.493%, and the top's power and ir
   checks read 615.9 mW and a static drop of 1.297% on VDD and 1.570% on VSS
-  against 1.6% (run G35). No whole run of the top
-  has been made with the window.
+  against 1.6% (run G35). The top's whole run with the window, G38, had not
+  ended when this was written.
 - The top's whole sign-off run takes about four hours on this machine, most
   of it in the constraint audits of its sdc, constrained and exceptions
   checks.
@@ -131,6 +149,7 @@ the protocol models.
 | `make tile-four-state`, `make top-four-state` | control outputs known after reset from an unknown start |
 | `make flat-timing`, `make cell-share` | timing of the top with the eight tile netlists and their parasitics, SLVT share and utilization |
 | `make tile-ir`, `make top-ir-levels` | static drop of each level and of both together at every clock cell, with a map for each instance |
+| `make top-ir-agreement` | the top's drop analysis at the currents of a top sign-off run (`SIGNOFF_TOP`, default `build/signoff/ibis_top`), each net's worst drop set beside that run's ir figure within 5%; `make ir-agreement-selftest` fails it on drops 10% high |
 | `make model` | the Murphi models, outside CI |
 
 The top's own checks read the finished top; pass `TOP_STAGE=place` (or
