@@ -355,46 +355,46 @@ of each rail's worst cell and worst clock cell.
 8 Results
 =========
 
-The figures below are those of build T18, release 1.1, each with its run in
+The figures below are those of build T19, release 1.2, each with its run in
 *ibis-rs run register*. Timing at sign-off and by the project's flat run is
 given in the following table. Setup is at SS and hold at FF.
 
 =======  =======  ================================  ===========================  ==========
 Level    Mode     Setup at SS                       Hold at FF                   Run
 =======  =======  ================================  ===========================  ==========
-tile     func     +5.6 ps                           +5.7 ps                      G29
-tile     capture  +5.6 ps                           +5.7 ps                      G29
-tile     shift    +9.29 ns                          +5.7 ps                      G29
-top      func     +20.3 ps                          +4.1 ps                      G31
-top      capture  +20.3 ps                          +4.1 ps                      G31
-top      shift    +193.4 ps                         +4.1 ps                      G31
-flat     func     +4.3 ps                           +1.8 ps                      F8
-flat     capture  +4.3 ps                           +1.8 ps                      F8
-flat     shift    +193.1 ps                         +1.8 ps                      F8
+tile     func     +5.6 ps                           +5.7 ps                      G37
+tile     capture  +5.6 ps                           +5.7 ps                      G37
+tile     shift    +9.29 ns                          +5.7 ps                      G37
+top      func     +20.3 ps                          +4.1 ps                      G38
+top      capture  +20.3 ps                          +4.1 ps                      G38
+top      shift    +193.4 ps                         +4.1 ps                      G38
+flat     func     +4.3 ps                           +1.8 ps                      F9
+flat     capture  +4.3 ps                           +1.8 ps                      F9
+flat     shift    +193.1 ps                         +1.8 ps                      F9
 =======  =======  ================================  ===========================  ==========
 
 The tiles' and the top's registers are clocked 481.6 and 487.2 ps after
 ``ring_clk`` at SS and 340.1 and 344.8 ps at FF, on the kit's extraction
-(run T18).
+(run T19).
 
 The cells, areas, power and drop are given in the following table.
 
 ==========================  ===================  ==============================  ==========
 Figure                      Tile                 Top, without the tiles          Run
 ==========================  ===================  ==============================  ==========
-cells after synthesis       38,505               32,656                          G29, G30
-cells after routing         47,988               78,337 with buffers and taps    G29, T18
-SLVT share                  8.9%                 16.1%                           T18
-cell area                   6,884 um2            10,471 um2                      G29, G30
-die                         156.2 x 64.0 um      1,347.7 x 150.7 um              G29, G30
-utilization after routing   72.6%                                                G29
-power, workload run at TT   49.5 mW a tile       533.1 mW with the tiles         G29, G31
-power, virus window at TT   55.3 mW              610.7 mW with the tiles         P8
-static drop at sign-off     0.369% VDD, 0.380%   1.177% VDD, 1.420% VSS          G29, G31
+cells after synthesis       38,505               32,656                          G37, G30
+cells after routing         47,988               78,337 with buffers and taps    G37, T19
+SLVT share                  8.9%                 16.1%                           T19
+cell area                   6,884 um2            10,471 um2                      G37, G30
+die                         156.2 x 64.0 um      1,347.7 x 150.7 um              G37, G30
+utilization after routing   72.6%                                                G37
+power at sign-off, window   54.5 mW a tile       615.9 mW with the tiles         G37, G38
+power, virus window at TT   55.3 mW              610.7 mW with the tiles         P9
+static drop at sign-off     0.493% VDD, 0.490%   1.297% VDD, 1.570% VSS          G37, G38
                             VSS
-clock cells' drop, virus    0.44%, own           1.59% with the tile's own, at   I16
+clock cells' drop, virus    0.44%, own           1.59% with the tile's own, at   I17
 window's power                                   ``u_tile_5`` and ``u_tile_6``
-snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G29, G31
+snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G37, G38
                             cycles
 ==========================  ===================  ==============================  ==========
 
@@ -428,7 +428,8 @@ The block has these limitations.
   G32 to G35: with the window, the
   tile reads 54.5 mW and 0.493%, and the top 615.9 mW and 1.570% on VSS
   against 1.6%. Main counts sign-off's power over the window from commit
-  ``b560209`` on; release 1.1 does not. The project's levels check (section 7) takes
+  ``b560209`` on, and release 1.2's whole runs G37 and G38 do (1.570% on
+  VSS at the top); release 1.1 does not. The project's levels check (section 7) takes
   the virus window's power at both levels. Given sign-off's own currents,
   the project's top analysis reads within 4.0% of sign-off's ir figure on
   each net (run I19), which is what its per-instance figures rest on.

@@ -6,19 +6,87 @@
 ibis-rs release notes
 =====================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is commit ``028bc8e``. Its layout is build T19, which a clean
+clone of that commit built from nothing, and which reads as T18 of release
+1.1 in every figure (*ibis-rs run register*, record of build T19). Against
+release 1.1 it changes no RTL, constraint or layout script: sign-off's power,
+and with it sign-off's static drop, counts the workload over its steady
+virus window at both levels, and ``make signoff`` ran from the clean clone
+end to end, the tile and then the top.
+
+1.1 Contents
+------------
+
+The release contains what release 1.1 contains (section 2.1), built again
+from commit ``028bc8e``. The hand-off folder of run H4 holds it, listed in
+its manifest, with the SPEF files of runs G37 and G38.
+
+1.2 Sign-off
+------------
+
+``make signoff`` (``-j 8``, no further options) gave the following
+verdicts.
+
+=========  =====  ========  ==============================================
+Level      Run    Commit    Verdict
+=========  =====  ========  ==============================================
+ibis_tile  G37    028bc8e   SIGNOFF PASS, 28 checks passed
+ibis_top   G38    028bc8e   SIGNOFF PASS, 30 checks passed
+=========  =====  ========  ==============================================
+
+The tile's run reads 54.49 mW over its virus window and a static drop of
+0.493% on VDD and 0.490% on VSS against 0.8%. The top's
+run reads setup +20.3 ps at SS and hold +4.1 ps at FF in every mode, 615.9
+mW with each tile at 54.49 mW, and a static drop of 1.297% on VDD and
+1.570% on VSS against 1.6%. Its drc check read 432 of 2,160 windows, and
+its routing, levels, goals and record checks passed. The whole command took
+294 minutes.
+``signoff/pending`` holds one row of the project's own,
+``ibis_top_levels_grid`` (section 1.4), so ``signoff run --release`` was
+not run.
+
+1.3 Virus IR
+------------
+
+The levels check on T19 (run I17) reads as I16 did on T18 (section 2.3):
+at 1.25 times virus power, 2.37% at any cell and 1.99% at a clock cell on
+VDD, 2.24% and 1.91% on VSS, against 3% and 2%.
+
+1.4 Open items
+--------------
+
+These items are open in release 1.2.
+
+- The top's drop at the tiles' pins reads 1.32% at the virus window's power,
+  over the plan's 1.1% grid target, and is listed in ``signoff/pending``. A
+  trial with the tile pitch on the bump grid read 0.96% with the tiles'
+  current alone (run I18), but the requirements fix the tile row off the
+  bump pitch.
+- The worst clock cell lies 0.07 mV within its limit at virus power.
+- The project's top analysis agrees with sign-off within 4.0% on each net
+  at the same currents (run I19), but reads up to 19% higher at single
+  tiles where the drop is small.
+- One mutant survives at each level, and neither can change an output.
+- The top's leaf registers spread over 24 ps at SS, and the trunk steps
+  around the spine's via stacks.
+- Sign-off's DRC deck ran on sampled windows of each die.
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit ``a18070b``. Its layout is build T18, which the CI
 clone of commit ``cb44443`` made. The commits after ``cb44443`` change no
 RTL, constraint or layout script. Both levels are signed off on it with the
-release bars applied, and it meets the virus IR requirement (section 1.3).
+release bars applied, and it meets the virus IR requirement (section 2.3).
 Against release 1.0 it changes the power grids of both levels and the
 levels check, which now takes the tile's own drop at the virus window's
 activity (*ibis-rs run register*, record of the virus power in the levels
 check and both grids).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the following, each built by the make target given in
@@ -38,7 +106,7 @@ them, listed in its manifest.
   instance at virus power and at 1.25 times it, with each rail's bump pads
   drawn, and a CSV of every cell pin's drop.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The verdicts of the release sign-off runs are given in the following table.
@@ -57,7 +125,7 @@ The files that the tile's checks read are the same at ``d39efb4`` and
 routing figures in ``runs/signoff.csv`` (run G30). G31's levels check read
 the tile's run G29. ``signoff/pending`` is empty at both commits.
 
-1.3 Virus IR
+2.3 Virus IR
 ------------
 
 The project's levels check takes both levels at the virus window's power
@@ -75,7 +143,7 @@ VSS   2.24%, ``u_tile_4``     1.91%, ``u_tile_4``
 *ibis-rs hand-off notes*, section 7, gives every instance with its bump
 offset.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 These items are open in release 1.1.
@@ -92,16 +160,16 @@ These items are open in release 1.1.
   around the spine's via stacks.
 - Sign-off's DRC deck ran on sampled windows of each die.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is commit ``2e3f60c``. Its layout is build T17, which the CI
 clone of commit ``6edc911`` made, with both GDS files streamed again at
 commit ``3040958`` so that they hold no dates. The commits after ``6edc911``
 change no RTL, constraint or layout script. Both levels are signed off on
-it, and it does not meet the virus IR requirement (section 2.3).
+it, and it does not meet the virus IR requirement (section 3.3).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the following, each built by the make target given in
@@ -119,7 +187,7 @@ them, listed in its manifest.
   its final netlist with its power, and the static drop maps of each tile
   instance.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The verdicts of the release sign-off runs are given in the following table.
@@ -139,7 +207,7 @@ G25's levels check read the tile's run G22, whose GDS and RTL are those of
 G24. ``signoff run --release`` was not run, because ``signoff/pending`` is
 not empty.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 These bars are open in release 1.0.

@@ -114,15 +114,20 @@ power counted over the virus window at both levels.
   at SS and hold +5.7 ps at FF in every mode, 54.49 mW, static drop 0.493%
   on VDD and 0.490% on VSS against 0.8%, mutants as G34. Excerpt
   ``g37_tile_signoff.txt``.
-- G38, ``ibis_top``: had passed 26 checks when this record was written, in this
-  order of ending: function checks (938 s), grid, drc (4,542 s), lvs,
-  crossings, placement, parasitics, electrical, slack (54 of 54 items,
-  6,150 s), corners, power (4 of 4 items, 615.9 mW with each tile at G37's
-  54.49 mW, 11,056 s), macros, the constraint audits (14,166 s) and ir
-  (1.297% on VDD at ``u_tile_5`` and 1.570% on VSS at ``u_tile_4``
-  against 1.6%, 14,707 s). Its routing check, which runs OpenROAD's DRC
-  engine strip by strip, and its levels, goals and record checks had not
-  reported, so the run has no verdict in this record.
+- G38, ``ibis_top``: SIGNOFF PASS with 30 checks; setup +20.3 ps at SS in
+  func and capture and +193.4 ps in shift, hold +4.1 ps at FF in every
+  mode, 615.9 mW with each tile at G37's 54.49 mW, static drop 1.297% on
+  VDD at ``u_tile_5`` and 1.570% on VSS at ``u_tile_4`` against 1.6%, drc
+  on 432 of 2,160 windows, routing (6 of 6 items), levels, goals and record
+  (34 of 34 figures). Its checks ended in this order: function checks (938
+  s), grid, drc (4,542 s), lvs, crossings, placement, parasitics,
+  electrical, slack (6,150 s), corners, power (11,056 s), macros, the
+  constraint audits (14,166 s), ir (14,707 s) and routing (16,159 s).
+  Excerpt ``g38_top_signoff.txt``.
+
+The whole ``make signoff`` took 294 minutes and printed both verdicts.
+``signoff/pending`` holds the project's row ``ibis_top_levels_grid``, so
+``--release`` was not given.
 
 5 The drop analysis at sign-off's currents
 ==========================================
@@ -153,9 +158,17 @@ cell figures of the levels check (I17) rest on an analysis that agrees with
 sign-off. At single tiles the two differ more where the drop is small
 (``u_tile_1`` on VDD: 3.97 mV against sign-off's worst pin of 3.34 mV),
 since the analysis reads a tile's drop at the node behind its pin links and
-sign-off at the pins themselves. ``scripts/ir_agreement.py`` takes sign-off's figures from the run's
-``report.json``, which G38 writes only when it ends; the sign-off column
-above was read from G38's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
-(worst pins 9.077 mV and 10.989 mV, which are 1.297% and 1.570% of 0.7 V),
-and ``make top-ir-agreement`` and its self-test have not run to their end
-on G38.
+sign-off at the pins themselves. Once G38 had ended, ``make top-ir-agreement ir-agreement-selftest`` with
+``SIGNOFF_TOP`` and ``SIGNOFF_TILE`` at G38 and G37 read sign-off's figures
+from G38's ``report.json`` (9.08 mV and 11.0 mV, as its ir items round
+them) and passed: +4.0% on VDD and -4.0% on VSS. Its self-test, with the
+analysis' drops 10% high, failed on both nets as it must.
+
+6 Hand-off
+==========
+
+``make handoff`` at commit ``028bc8e`` on T19 (run H4) wrote 67 files into
+``build/handoff`` with a clean tree, and its manifest gives SIGNOFF PASS for
+G37 and G38. Its SPEF files are those of G37 and G38, and its drop maps
+those of the release clone's levels check, which reads as I17. The folder is
+not committed.

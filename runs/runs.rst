@@ -290,12 +290,14 @@ G37    028bc8e   whole sign-off run, tile T19, make signoff       SIGNOFF PASS, 
 I18    028bc8e   trial at placement: tile pitch on the bump grid  top at the tiles' pins, tiles' current only:
                  (159.84 um), patch runs/i18_bump_pitch.patch     0.74% VDD, 0.96% VSS, against 1.31% and
                                                                   1.29% on T19 read the same way
-G38    028bc8e   whole sign-off run, top T19, make signoff,       26 checks passed, among them slack, power
-                 after G37                                        (615.9 mW), ir (1.297% VDD, 1.570% VSS),
-                                                                  drc, lvs and the audits; routing, levels,
-                                                                  goals and record not reported when recorded
+G38    028bc8e   whole sign-off run, top T19, make signoff,       SIGNOFF PASS, 30 checks: setup +20.3 ps at
+                 after G37                                        SS, hold +4.1 ps at FF, 615.9 mW, ir 1.297%
+                                                                  VDD and 1.570% VSS, drc on 432 of 2,160
+                                                                  windows, routing, levels, 16,159 s
 I19    d10b992   the top's drop analysis at G38's and G37's       VDD 9.444 mV, VSS 10.564 mV: +4.0% and
-                 power, on T19                                    -3.9% of G38's ir figures
+                 power, on T19, make top-ir-agreement             -4.0% of G38's ir figures; self-test fails
+H4     028bc8e   make handoff on T19, release 1.2                 67 files, tree clean; both verdicts SIGNOFF
+                                                                  PASS (tile G37, top G38)
 =====  ========  ===============================================  ==============================================
 
 2 Records

@@ -8,7 +8,7 @@ and the queues of one stop. It is hardened once and placed eight times in
 `ibis_top`, which adds the ordering point, the two closing links and the
 register port. There are no macros.
 
-![ibis_top routed, build T18 of release 1.1: eight tiles in a row above the spine](runs/t18_ibis_top_finish.png)
+![ibis_top routed, build T18 (the same picture as build T19 of release 1.2): eight tiles in a row above the spine](runs/t18_ibis_top_finish.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst) and its ports,
 formats and registers in [doc/interface.rst](doc/interface.rst). The plan's
@@ -21,48 +21,34 @@ models in [doc/model.rst](doc/model.rst) and the integration notes in
 
 The RTL is **frozen** at commit `ab636dc`.
 
-**Release 1.1** is commit `a18070b`, on build T18 (the CI build of commit
-`cb44443`; the commits after it change no RTL, constraint or layout script).
-Both levels are **signed off** there with the release bars applied
-(`signoff run --release`), and `signoff/pending` is empty. The tile's run
-G29 at `d39efb4`, whose checked files are those of `a18070b`, ends in
-SIGNOFF PASS with 28 checks: setup +5.6 ps at SS, hold +5.7 ps at FF, static
-drop 0.380% at 49.5 mW. The top's run G31 at `a18070b` ends in
-SIGNOFF PASS with 30 checks, among them drc (432 of 2,160 windows), lvs,
-routing, ir (1.420% at sign-off's power), slack (setup +20.3 ps at SS, hold
-+4.1 ps at FF in every mode) and levels. The hand-off H3 was made at
-`a18070b` from the same build (67 files, both verdicts SIGNOFF PASS).
-Its notes are [doc/release_notes.rst](doc/release_notes.rst), its hand-off
-notes [doc/handoff.rst](doc/handoff.rst) and its records
-[runs/r8_grid.rst](runs/r8_grid.rst) and
-[runs/r9_release.rst](runs/r9_release.rst).
+**Release 1.2** is commit `028bc8e`, on build T19, which a clean clone of
+that commit built from nothing and which reads as build T18 of release 1.1
+in every figure. `make signoff` ran there end to end: the tile's run G37
+ends in SIGNOFF PASS with 28 checks (setup +5.6 ps at SS, hold +5.7 ps at
+FF, static drop 0.493% at 54.5 mW over the virus window), and the top's run
+G38 ends in SIGNOFF PASS with 30 checks (setup +20.3 ps at SS, hold +4.1 ps
+at FF in every mode, static drop 1.297% on VDD and 1.570% on VSS at 615.9
+mW, drc on 432 of 2,160 windows, routing, levels). Both count sign-off's power over the steady virus window.
+The hand-off H4 was made at `028bc8e` from the same build. Its notes are
+[doc/release_notes.rst](doc/release_notes.rst), its hand-off notes
+[doc/handoff.rst](doc/handoff.rst) and its record
+[runs/r10_rebuild.rst](runs/r10_rebuild.rst). A CI dry run of the same
+commit on a clean clone passed all 34 steps in 76 minutes.
 
-Release 1.1 **meets the virus IR requirement**. The project's levels check
+The release **meets the virus IR requirement**. The project's levels check
 takes both levels at the virus window's power (55.3 mW a tile) and adds
-each tile's own drop to the top's at that instance's pins (run I16). At 1.25
+each tile's own drop to the top's at that instance's pins (run I17). At 1.25
 times virus power the worst cell reads 2.37% against 3% (`u_tile_5`, VDD)
 and the worst clock cell 1.99% against 2% (`u_tile_5` and `u_tile_6`, VDD);
 per rail, VDD 2.37% and 1.99%, VSS 2.24% and 1.91% (`u_tile_4`). Timing is
-closed at both levels and flat (setup +4.3 ps, hold +1.8 ps, run F8).
+closed at both levels and flat (setup +4.3 ps, hold +1.8 ps, run F9).
 
-Main was rebuilt from nothing at commit `028bc8e` as build T19, in a clean
-clone and in a CI dry run (34 of 34 steps passed): the layouts of both
-clones have equal checksums, and the layout pictures and every figure equal
-T18's ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)). There `make signoff`
-ran from the clean clone with sign-off's power over the virus window: the
-tile's run G37 ends in SIGNOFF PASS with 28 checks (static drop 0.493% at
-54.5 mW). The top's run G38 (`-j 8`), started after it,
-had passed 26 checks by the time this was written, among them slack,
-electrical, power (615.9 mW with the tiles), ir (1.297% on VDD, 1.570% on
-VSS against 1.6%), drc, lvs and the constraint audits, and its routing,
-levels, goals and record checks were still running; it has no verdict
-here. The project's drop analysis, given the same currents as G38's ir
-check (`make top-ir-agreement`), reads 9.444 mV on VDD and 10.564 mV on
-VSS, within 4.0% of sign-off's 9.077 mV and 10.989 mV (run I19).
-
-Release 1.0 (commit `2e3f60c`, build T17) was signed off at both levels and
-misses the virus IR requirement: `u_tile_5` reads 3.05% at 1.25 times on VDD
-(run I11). Its notes stay in the release notes.
+Release 1.1 (commit `a18070b`, build T18) was signed off at both levels
+with the release bars applied (runs G29 and G31), with sign-off's power
+averaged over the whole workload run. Release 1.0 (commit `2e3f60c`, build
+T17) was signed off at both levels and misses the virus IR requirement:
+`u_tile_5` reads 3.05% at 1.25 times on VDD (run I11). Their notes stay in
+the release notes.
 
 What stays open, here and in the release notes:
 
@@ -74,13 +60,12 @@ What stays open, here and in the release notes:
   grid read 0.96% with the tiles' current alone (run I18), but the
   requirements fix the tile row off the bump pitch, so the layout keeps it.
 - The worst clock cell lies 0.07 mV within its limit at virus power.
-- In release 1.1, sign-off's power, and so its ir check, averages the whole
-  workload run (49.5 mW a tile), 10% below the virus window. Main counts it
-  over the window from commit `b560209` on: the tile's whole run G34 ends in
-  SIGNOFF PASS at 54.5 mW with a drop of 0.493%, and the top's power and ir
-  checks read 615.9 mW and a static drop of 1.297% on VDD and 1.570% on VSS
-  against 1.6% (run G35). The top's whole run with the window, G38, had not
-  ended when this was written.
+- The project's top analysis, given the same currents as sign-off, reads
+  +4.0% on VDD and -4.0% on VSS against sign-off's ir figures (run I19,
+  `make top-ir-agreement`), within 5%; at single tiles where the drop is
+  small it reads up to 19% higher.
+- `signoff run --release` was not run on release 1.2, since
+  `signoff/pending` holds the grid target's row.
 - The top's whole sign-off run takes about four hours on this machine, most
   of it in the constraint audits of its sdc, constrained and exceptions
   checks.
@@ -93,37 +78,38 @@ Earlier rows of the run register name commits marked * that were never
 merged to main; their content is on main from commit `1aaf35f` on. Each run
 is listed in [runs/runs.rst](runs/runs.rst).
 
-The targets and the measured results of release 1.1 (build T18) are given
+The targets and the measured results of release 1.2 (build T19) are given
 in the following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +5.6 ps at sign-off in func and capture; the flow's per-mode reports read +2.4 ps | G29, T18 |
-| Hold at FF, tile | closed | +5.7 ps at sign-off in every mode; +4.1 ps by the flow | G29, T18 |
-| Setup at SS, top | 714 ps | +20.3 ps at sign-off in func and capture, +193.4 ps in shift; +8.2 ps by the flow | G31, T18 |
-| Hold at FF, top | closed | +4.1 ps at sign-off in every mode; +4.1 ps by the flow | G31, T18 |
-| Clock balance | levels within 10 ps at SS and FF | 5.6 ps at SS and 4.8 ps at FF on the kit's extraction, 487 ps deep at SS; the leaves spread over 24 ps | T18 |
-| Flat timing | 714 ps, both levels at once | setup +4.3 ps in func and capture, +193.1 ps in shift; hold +1.8 ps in every mode | F8 |
-| Tile size | about 39,000 cells | 38,505 synthesized, 47,988 placed | G29 |
-| Top's own size | about 28,000 cells | 32,656 synthesized, 78,337 placed with buffers and taps | G30, T18 |
-| SLVT share | at most 32% at each level | tile 8.9%, top 16.1% | T18 |
-| Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 156.2 x 64.0 um (9,996.6 um2), 72.6% after routing | G29 |
+| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +5.6 ps at sign-off in func and capture; the flow's per-mode reports read +2.4 ps | G37, T19 |
+| Hold at FF, tile | closed | +5.7 ps at sign-off in every mode; +4.1 ps by the flow | G37, T19 |
+| Setup at SS, top | 714 ps | +20.3 ps at sign-off in func and capture, +193.4 ps in shift; +8.2 ps by the flow | G38, T19 |
+| Hold at FF, top | closed | +4.1 ps at sign-off in every mode; +4.1 ps by the flow | G38, T19 |
+| Clock balance | levels within 10 ps at SS and FF | 5.6 ps at SS and 4.8 ps at FF on the kit's extraction, 487 ps deep at SS; the leaves spread over 24 ps | T19 |
+| Flat timing | 714 ps, both levels at once | setup +4.3 ps in func and capture, +193.1 ps in shift; hold +1.8 ps in every mode | F9 |
+| Tile size | about 39,000 cells | 38,505 synthesized, 47,988 placed | G37 |
+| Top's own size | about 28,000 cells | 32,656 synthesized, 78,337 placed with buffers and taps | G30, T19 |
+| SLVT share | at most 32% at each level | tile 8.9%, top 16.1% | T19 |
+| Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 156.2 x 64.0 um (9,996.6 um2), 72.6% after routing | G37 |
 | Die | tiles in a row, channels at most 10 um | 1,347.7 x 150.7 um, 9.67 um channels | G30, T11 |
-| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | G29, G31 |
-| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G29, G31 |
-| Virus power | every slot full, alternating data | tile 55.3 mW over its virus window at TT, top 610.7 mW with the tiles; sign-off reads 49.5 mW a tile averaging the whole workload run, and over the window (main) 54.5 mW a tile and 615.9 mW | P8, G29, G34, G35 |
-| Static IR, tile | 0.8% | 0.369% on VDD, 0.380% on VSS at sign-off; 0.493% and 0.490% with power over the virus window (main) | G29, G34 |
-| Static IR, top | 1.6% (grid target 1.1%) | 1.177% on VDD and 1.420% on VSS at sign-off's power; 1.297% and 1.570% with power over the virus window (main); 1.32% at the tiles' pins by the project's script | G31, G35, I16 |
-| IR at clock cells | 1.6% for both levels (2% at 1.25 times) | 1.59% (11.13 mV against 11.20 mV), 1.99% at 1.25 times; tile's own 0.44% | I16 |
-| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.89% at `u_tile_5` VDD, 2.37% at 1.25 times | I16 |
-| Equivalence | routed netlist equal to RTL | proved at both levels | G29, G31 |
-| Router violations | none | 0 at both levels; sign-off's routing check passes at both levels | T18, G29, G31 |
-| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | T18 |
-| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G29, G31 |
+| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | G37, G38 |
+| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G37, G38 |
+| Virus power | every slot full, alternating data | tile 55.3 mW over its virus window at TT, top 610.7 mW with the tiles; sign-off over the same window reads 54.5 mW a tile and 615.9 mW | P9, G37, G38 |
+| Static IR, tile | 0.8% | 0.493% on VDD, 0.490% on VSS at sign-off with power over the virus window | G37 |
+| Static IR, top | 1.6% (grid target 1.1%) | 1.297% on VDD and 1.570% on VSS at sign-off with power over the virus window; 1.32% at the tiles' pins by the project's script, which reads within 4.0% of sign-off at the same currents | G38, I17, I19 |
+| IR at clock cells | 1.6% for both levels (2% at 1.25 times) | 1.59% (11.13 mV against 11.20 mV), 1.99% at 1.25 times; tile's own 0.44% | I17 |
+| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.89% at `u_tile_5` VDD, 2.37% at 1.25 times | I17 |
+| Equivalence | routed netlist equal to RTL | proved at both levels | G37, G38 |
+| Router violations | none | 0 at both levels; sign-off's routing check passes at both levels | T19, G37, G38 |
+| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | T19 |
+| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G37, G38 |
 
-[signoff/pending](signoff/pending) was empty at release 1.1. Main lists one
-row after it, `ibis_top_levels_grid`: the plan's 1.1% grid target, missed
-at 1.32% after three grid changes (runs I12 to I14, I16).
+[signoff/pending](signoff/pending) was empty at release 1.1. From commit
+`028bc8e` (release 1.2) on it lists one row of the project's own,
+`ibis_top_levels_grid`: the plan's 1.1% grid target, missed at 1.32% after
+three grid changes (runs I12 to I14, I16, I17), with the trial I18.
 
 
 ## Building
