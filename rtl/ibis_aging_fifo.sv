@@ -2,10 +2,15 @@
 // ibis_aging_fifo.sv : queue that flags a long-waiting head
 // ============================================================================
 
+// With AT_HEAD = 0 each entry's wait counts from the cycle after its push.
+// With AT_HEAD = 1 the head's wait counts from the cycle after it becomes the
+// head: a pop, or a push into the empty queue, starts it again.
+
 module ibis_aging_fifo #(
   parameter int WIDTH     = 8,
   parameter int DEPTH     = 2,
-  parameter int AGE_LIMIT = 32
+  parameter int AGE_LIMIT = 32,
+  parameter bit AT_HEAD   = 1'b0
 ) (
   input  logic                         ring_clk,
   input  logic                         ring_rst_n,
@@ -74,15 +79,33 @@ module ibis_aging_fifo #(
     end
   end
 
-  // Waiting time of each entry, held at the limit
-  for (genvar i = 0; i < DEPTH; i++) begin : g_age
+  // Waiting time, held at the limit
+  if (AT_HEAD) begin : g_head_age
+    logic [AGE_W-1:0] wait_count;
+
     always_ff @(posedge ring_clk) begin
       if (!ring_rst_n) begin
-        age[i] <= '0;
-      end else if (push && write_ptr == PTR_W'(i)) begin
-        age[i] <= '0;
-      end else if (age[i] != AGE_W'(AGE_LIMIT)) begin
-        age[i] <= age[i] + 1'b1;
+        wait_count <= '0;
+      end else if (pop || (push && empty)) begin
+        wait_count <= '0;
+      end else if (!empty && wait_count != AGE_W'(AGE_LIMIT)) begin
+        wait_count <= wait_count + 1'b1;
+      end
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_age
+      assign age[i] = wait_count;
+    end
+  end else begin : g_entry_age
+    for (genvar i = 0; i < DEPTH; i++) begin : g_age
+      always_ff @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+          age[i] <= '0;
+        end else if (push && write_ptr == PTR_W'(i)) begin
+          age[i] <= '0;
+        end else if (age[i] != AGE_W'(AGE_LIMIT)) begin
+          age[i] <= age[i] + 1'b1;
+        end
       end
     end
   end

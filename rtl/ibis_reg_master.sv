@@ -38,6 +38,7 @@ module ibis_reg_master
 );
 
   localparam int PACKET_BYTES = 7;
+  localparam int START_HOLD   = 64;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -65,6 +66,24 @@ module ibis_reg_master
       ring_up <= 1'b0;
     end else begin
       ring_up <= 1'b1;
+    end
+  end
+
+  // After a ring reset no transfer starts for START_HOLD cycles. A register
+  // reset that falls within a reg_clk cycle of the ring reset has reset the
+  // port by then, so a request from before both resets is never carried
+  // out, and a port that saw an acknowledge from before the ring reset has
+  // taken the response, which the ring reset leaves as it was.
+  logic [6:0] hold_count;
+  logic       start_ok;
+
+  assign start_ok = (hold_count == 7'(START_HOLD));
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      hold_count <= '0;
+    end else if (!start_ok) begin
+      hold_count <= hold_count + 7'd1;
     end
   end
 
@@ -117,6 +136,7 @@ module ibis_reg_master
   // ---------------------------------------------------------------------------
 
   state_t      state;
+  logic        start;
   logic        abort;
   logic        cmd_write_q;
   logic [15:0] cmd_addr_q;
@@ -127,8 +147,10 @@ module ibis_reg_master
 
   // The command is sampled once the synchronized request is seen, because
   // the port holds it stable while req_level is high.
+  assign start = (state == IDLE) && req_sync && start_ok;
+
   always_ff @(posedge ring_clk) begin
-    if (state == IDLE && req_sync) begin
+    if (start) begin
       cmd_write_q <= cmd_write;
       cmd_addr_q  <= cmd_addr;
       cmd_wdata_q <= cmd_wdata;
@@ -332,7 +354,7 @@ module ibis_reg_master
     end else begin
       case (state)
         IDLE: begin
-          if (req_sync) begin
+          if (start) begin
             state <= DECODE;
           end
         end
@@ -391,11 +413,13 @@ module ibis_reg_master
   // Response
   // ---------------------------------------------------------------------------
 
+  // The response is set before ack_level rises and changes only when the
+  // next transfer starts. A ring reset leaves it as it was.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      rsp_rdata <= '0;
-      rsp_err   <= 1'b0;
-    end else if (state == IDLE && req_sync) begin
+      rsp_rdata <= rsp_rdata;
+      rsp_err   <= rsp_err;
+    end else if (start) begin
       rsp_rdata <= '0;
       rsp_err   <= 1'b0;
     end else if (state == DECODE && address_error) begin

@@ -151,7 +151,8 @@ module ibis_snoop_port
   ibis_aging_fifo #(
     .WIDTH     (COMPLETION_W),
     .DEPTH     (REQ_CREDITS),
-    .AGE_LIMIT (HOLE_WAIT)
+    .AGE_LIMIT (HOLE_WAIT),
+    .AT_HEAD   (1'b1)
   ) u_completions (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),

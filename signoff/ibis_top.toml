@@ -101,7 +101,7 @@ reason = "command held by the port while req_level is high, and sampled once the
 scheme = "qualified"
 from = ["u_reg_master.rsp_rdata", "u_reg_master.rsp_err"]
 to = ["u_reg_port.rp_rdata", "u_reg_port.rp_err"]
-reason = "response held by the master while ack_level is high, and sampled once the synchronized acknowledge is seen"
+reason = "response set before ack_level rises and changed only when the master starts its next transfer, which needs req_level low first or, after a ring reset, 64 ring_clk cycles out of reset (the ring reset itself leaves it as it was); the port samples it once the synchronized acknowledge is seen, at most 3 reg_clk cycles after ack_level was last high"
 
 [[crossing]]
 scheme = "other"
