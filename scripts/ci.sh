@@ -72,6 +72,7 @@ step scan-input-fault   make scan-input-proof-selftest
 step top-four-state     make top-four-state
 step cell-share         make cell-share
 step flat-timing        make flat-timing
+step flat-timing-fault  make flat-timing-selftest
 step ir-levels          make top-ir-levels
 step ir-levels-fault    make ir-levels-selftest
 
