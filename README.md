@@ -133,7 +133,7 @@ the protocol models.
 | `make scan-input-proof` | shows that every `scan_in` bit reaches only scan flops' SI pins behind `scan_en`, the proof of the false path in func and capture |
 | `make signoff`, `make handoff` | the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` applies the release bars), then the hand-off folder with its manifest ([doc/handoff.rst](doc/handoff.rst)) |
 | `make tile-four-state`, `make top-four-state` | control outputs known after reset from an unknown start |
-| `make flat-timing`, `make cell-share` | timing of the top with the eight tile netlists and their parasitics, SLVT share and utilization |
+| `make flat-timing`, `make cell-share` | timing of the top with the eight tile netlists and their parasitics, which fails on negative setup or hold slack in any mode that `signoff/pending` does not list (rows `ibis_top_flat_MODE_setup` and `ibis_top_flat_MODE_hold`), SLVT share and utilization; `make flat-timing-selftest` fails it on a planted hold miss of -0.1 ps |
 | `make tile-ir`, `make top-ir-levels` | static drop of each level and of both together at every clock cell, with a map for each instance |
 | `make top-ir-agreement` | the top's drop analysis at the currents of a top sign-off run (`SIGNOFF_TOP`, default `build/signoff/ibis_top`), each net's worst drop set beside that run's ir figure within 5%; `make ir-agreement-selftest` fails it on drops 10% high |
 | `make model` | the Murphi models, outside CI |
