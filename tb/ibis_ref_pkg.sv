@@ -147,16 +147,18 @@ package ibis_ref_pkg;
       return count[filter_slot(region)];
     endfunction
 
-    // Returns 1 for an eviction at 0 (evict_underflow).
+    // Returns 1 for an eviction at 0 (evict_underflow). A counter that has
+    // reached 255 stays there, evictions included, until a ring reset.
     function bit apply(input logic [RPT_W-1:0] rpt);
       int slot;
       bit underflow;
       slot = filter_slot(rpt[RP_REGION_HI:RP_REGION_LO]);
       underflow = 0;
-      if (!rpt[RP_EVICT]) begin
-        if (count[slot] < 255) count[slot]++;
-      end else if (count[slot] == 0) underflow = 1;
-      else count[slot]--;
+      if (count[slot] != 255) begin
+        if (!rpt[RP_EVICT]) count[slot]++;
+        else if (count[slot] == 0) underflow = 1;
+        else count[slot]--;
+      end
       return underflow;
     endfunction
 

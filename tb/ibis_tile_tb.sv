@@ -17,7 +17,7 @@ module ibis_tile_tb;
   localparam int HISTORY = 64;
   localparam int LAP_REST = 27;          // seven other stops and both closing halves
   localparam int WATCHDOG_CYCLES = 30000;
-  localparam int FILTER_WATCHDOG_CYCLES = 200000;   // the counter sweep
+  localparam int FILTER_WATCHDOG_CYCLES = 400000;   // the counter sweep
 
   // ---------------------------------------------------------------------------
   // Clock, reset and pins
@@ -2039,7 +2039,7 @@ module ibis_tile_tb;
   endtask
 
   task automatic run_filter();
-    logic [35:0] r, alias_region, near;
+    logic [35:0] r, alias_region, near, saturated;
     logic [15:0] delta;
     write_control(32'h0);
     op_enable = 0;
@@ -2124,7 +2124,8 @@ module ibis_tile_tb;
     end
     tick(30);
     write_control(32'h2);
-    // Saturation and underflow with every clock gate open
+    // Saturation with every clock gate open. The counter stays at 255
+    // through the evictions, so every snoop is delivered.
     r = random_region();
     while (filter.value(r) != 0) r = random_region();
     for (int n = 0; n < 300; n++) begin
@@ -2145,6 +2146,20 @@ module ibis_tile_tb;
         t.kind = 1; t.line = line_of(r);
         directed_q.push_back(t);
       end
+    end
+    if (filter.value(r) != 255) fail("bench: model counter left 255 after evictions");
+
+    // Underflow on another counter, gates still open
+    saturated = r;
+    r = random_region();
+    while (filter.value(r) != 0 || filter_slot(r) == filter_slot(saturated)) r = random_region();
+    for (int n = 0; n < 5; n++) begin
+      directed_t t;
+      present_report(report(n >= 2, r));
+      tick(1);
+      t.kind = 1; t.line = line_of(r);
+      directed_q.push_back(t);
+      tick(2);
     end
     tick(30);
     reg_access(0, S, TREG_ERROR, 0);
@@ -2197,22 +2212,32 @@ module ibis_tile_tb;
       if (filter_slot(sweep_region[i]) != bank * FILTER_COUNTERS + index)
         fail($sformatf("bench: no region found for counter %0d of bank %0d", index, bank));
     end
+    // Counters left by the runs before start from 0 again. A saturated one
+    // clears only in a ring reset.
+    begin
+      bit saturated;
+      saturated = 0;
+      foreach (sweep_region[i]) if (filter.value(sweep_region[i]) == 255) saturated = 1;
+      if (saturated) begin
+        reset_start = cyc + 1;
+        reset_length = 4;
+        tick(reset_length + 8);
+      end
+    end
     write_control(32'h0);
     answer_min = 1; answer_max = 2;
-
-    // Counters left by the runs before start from 0 again
     foreach (sweep_region[i])
       while (filter.value(sweep_region[i]) != 0) begin
         present_report(report(1, sweep_region[i]));
         tick(1);
       end
 
-    // Fill to saturation, evict down to 0, then once more
+    // Fill to 254, evict down to 0, then once more
     sweep_reports(0, 2);
     sweep_snoops(2);
-    sweep_reports(0, 254);
-    sweep_snoops(255);
-    sweep_reports(1, 254);
+    sweep_reports(0, 252);
+    sweep_snoops(254);
+    sweep_reports(1, 253);
     sweep_snoops(1);
     sweep_reports(1, 1);
     sweep_snoops(0);
@@ -2221,6 +2246,12 @@ module ibis_tile_tb;
     reg_access(0, S, TREG_ERROR, 0);
     reg_access(1, S, TREG_ERROR, 32'h1 << ERROR_EVICT_UNDERFLOW);
     reg_access(0, S, TREG_ERROR, 0);
+
+    // Saturation holds through as many evictions as fills
+    sweep_reports(0, 255);
+    sweep_snoops(255);
+    sweep_reports(1, 255);
+    sweep_snoops(255);
 
     // A ring reset clears every counter. The report presented during the
     // reset fills one again, so the model alone gives the hits.
