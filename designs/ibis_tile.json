@@ -56,7 +56,8 @@
    "+test=reset",
    "+test=order",
    "+test=starve",
-   "+test=reservation"
+   "+test=reservation",
+   "+test=saturate"
   ]
  },
  "spec": "doc/plan.rst",

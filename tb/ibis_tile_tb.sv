@@ -1760,6 +1760,13 @@ module ibis_tile_tb;
     tick(4);
   endtask
 
+  task automatic reg_read(input logic [7:0] index, output logic [31:0] value);
+    int id;
+    id = pkt.size();
+    reg_access(0, S, index, 0);
+    value = pkt[id].value;
+  endtask
+
   task automatic read_all_registers();
     for (int i = 0; i < TILE_REGISTERS; i++) reg_access(0, S, 8'(i), 32'h0);
   endtask
@@ -2264,6 +2271,56 @@ module ibis_tile_tb;
     sweep_snoops(-1);
   endtask
 
+  // One region filled 300 times with the gates closed, then evicted 255
+  // times while the cluster still holds 45 of its lines. The counter stays
+  // at 255, so a foreign snoop to the region is delivered, and the last 45
+  // evictions raise no underflow.
+  task automatic run_saturate();
+    logic [35:0] r;
+    logic [31:0] error;
+    write_control(32'h0);
+    r = random_region();
+    for (int n = 0; n < 300; n++) begin
+      present_report(report(0, r));
+      tick(1);
+    end
+    for (int n = 0; n < 255; n++) begin
+      present_report(report(1, r));
+      tick(1);
+    end
+    while (rpt_held || rpt_pending) tick(1);
+    if (filter.value(r) != 255) fail($sformatf("bench: model counter holds %0d, expected 255", filter.value(r)));
+    tick(2);
+    saturated_snoop(r, "255 evictions");
+
+    for (int n = 0; n < 45; n++) begin
+      present_report(report(1, r));
+      tick(1);
+    end
+    while (rpt_held || rpt_pending) tick(1);
+    tick(16);
+    reg_read(TREG_ERROR, error);
+    if (error[ERROR_EVICT_UNDERFLOW] !== 1'b0)
+      fail($sformatf("ERROR.evict_underflow set after 300 fills and 300 evictions of one region, ERROR %h", error));
+    saturated_snoop(r, "300 evictions");
+    finish_run();
+  endtask
+
+  task automatic saturated_snoop(input logic [35:0] region, input string after);
+    directed_t t;
+    logic [7:0] tag;
+    t.kind = 1;
+    t.line = line_of(region);
+    directed_q.push_back(t);
+    while (directed_q.size()) tick(1);
+    tag = next_tag - 8'd1;
+    tick(12);
+    if (!rec[tag].live || rec[tag].own || rec[tag].c != cyc - 13)
+      fail($sformatf("bench: snoop to region %h not issued as planned", region));
+    else if (!rec[tag].shown)
+      fail($sformatf("snoop tag %h to saturated region %h not delivered after %s", tag, region, after));
+  endtask
+
   task automatic run_slow_cluster();
     write_control(32'h1);
     p_foreign = 700; p_own = 500; p_hot = 0;
@@ -2705,6 +2762,7 @@ module ibis_tile_tb;
       "order":        S = 3'd5;
       "starve":       S = 3'd0;
       "reservation":  S = 3'd6;
+      "saturate":     S = 3'd5;
       default:        S = 3'(seed);
     endcase
     req_dir  = requests_go_cw(S) ? CW : CCW;
@@ -2779,6 +2837,7 @@ module ibis_tile_tb;
       "order":        run_order();
       "starve":       run_starve();
       "reservation":  run_reservation();
+      "saturate":     run_saturate();
       default:        run_random();
     endcase
   end
