@@ -107,15 +107,18 @@ a wrapper.
 3.1 Lap
 -------
 
-Every channel passes a stop in exactly 3 cycles. Each closing half has 3
-register stages, and the ordering point adds an input register and an issue
-register. A lap is therefore 8 x 3 + 2 x 3 + 2 = 32 cycles on every channel.
+Every channel passes a stop in exactly 3 cycles, and each closing half has
+3 register stages. Data passes the ordering point without a register, so a
+lap of the data channels is 8 x 3 + 2 x 3 = 30 cycles. The request channels
+end at the ordering point's input register, and the snoop and slot channels
+start at its issue register.
 
 A snoop in the issue register in cycle T is on the ring-in pins of stop k in
-cycle T + 3 + 3k. It returns to the ordering point's input register in cycle
-T + 31, and its response slot follows 16 cycles later. In cycle T + 48 the
-ordering point loads either a completion into its request-channel output
-register or a replay into the issue register.
+cycle T + 3 + 3k and back at the ordering point's pins in cycle T + 30. Its
+response slot follows 16 cycles later, and the ordering point decides the
+snoop in cycle T + 46, when the slot arrives. It loads a completion into its
+request-channel output register in cycle T + 47, or a replay into the issue
+register in cycle T + 48.
 
 3.2 Credit loop
 ---------------
@@ -131,8 +134,8 @@ Step                                                 Stop 0  Stop 3
 ===================================================  ======  ======
 ``cl_req`` transfer to the middle stage              2       2
 middle stage to the ordering point's input register  6       15
-input register to issue register, queue empty        1       1
-issue to the completion register (lap and slot gap)  48      48
+input register to issue register, queue empty        2       2
+issue to the completion register (lap and slot gap)  47      47
 completion register to the stop's ring-in pins       3       12
 ring-in pins to ``cl_snp``                           3       3
 completion transfer to the next ``cl_req`` transfer  1       1
@@ -199,10 +202,11 @@ Stop  Loop before wait  Issues per    Mean wait  Longest wait
 7     64                120           33.3       45
 ====  ================  ============  =========  ============
 
-No model run at 13 credits gave a wait of ``HOLE_WAIT`` (64) cycles, so no
-hole request is sent under the virus. The longest wait seen was 61 cycles,
-with a 3-cycle cluster turnaround. The workload runs read every ``HOLES``
-counter at the end, and each must be 0.
+No model run at 13 credits gave a wait of ``HOLE_WAIT`` (64) cycles. The
+longest wait seen was 61 cycles, with a 3-cycle cluster turnaround. Under
+the virus no hole request is sent in the steady window of section 13, and a
+few can be sent while the credit loops fill. The workload runs check that
+the ``HOLES`` counters do not change over that window.
 
 5 Snoop port and response table
 ===============================
@@ -220,22 +224,22 @@ answers it with one empty issue slot, which gives every stop one free beat. A
 hole request is in flight from its injection until an empty snoop slot next
 reaches the stop's ring-in pins, and a stop has at most one in flight.
 
-The time from the hole request to the free beat is given in the following
-table for stop 4, which is the worst case together with stop 7.
+The time from the hole request's injection to the completion's transfer is
+given in the following table for stop 4. Stops 5 to 7 take as long, and
+stops 0 to 3 less.
 
 =====================================================  ======
 Step                                                   Cycles
 =====================================================  ======
-hole request onto the middle stage                     1
-middle stage to the ordering point's input register    15
-input register to the empty issue slot                 1
+injection to the ordering point's input register       15
+input register to the empty issue slot                 2
 empty slot to the stop's ring-in pins                  15
-ring-in pins to the free beat                          5
+ring-in pins to the completion on ``cl_snp``           4
 cluster's ready-low cycles on the completion           4
-total                                                  41
+total                                                  40
 =====================================================  ======
 
-The bound of ``HOLE_WAIT`` + 60 cycles leaves 19 cycles for the wait for an
+The bound of ``HOLE_WAIT`` + 60 cycles leaves 20 cycles for the wait for an
 empty request slot and for replays, which go ahead of a hole at the ordering
 point. The bound is counted from the cycle in which the completion reaches the
 head of the buffer with no foreign snoop waiting in the snoop queue. A snoop
@@ -266,9 +270,9 @@ Event                                                    Cycle
 =======================================================  =====
 snoop on the ring-in pins                                0
 response table entry allocated                           3
-earliest transfer on ``cl_snp``                          5
-latest transfer, with a backlog of 4 snoops              9
-latest answer on ``cl_rsp`` (9 + 7)                      16
+earliest transfer on ``cl_snp``                          4
+latest transfer, with a backlog of 4 snoops              8
+latest answer on ``cl_rsp`` (8 + 7)                      15
 answer compared, slot merged, entry freed                17
 =======================================================  =====
 
@@ -276,8 +280,9 @@ Each cycle with ``cl_snp_valid`` high and ``cl_snp_ready`` low delays every
 later snoop by one cycle, until a beat that no snoop needs takes up the delay.
 The delay of a snoop is therefore the backlog in front of it. The 4-entry
 snoop queue bounds the backlog at 4 (``SNOOP_STALL_LIMIT``), so the latest
-transfer is in cycle 9. The last answer that counts is accepted in cycle 16,
-so ``ANSWER_WINDOW`` is 16 - 9 = 7 cycles.
+transfer is in cycle 8. An answer accepted in cycle 16 is still compared in
+the merge of cycle 17, so ``ANSWER_WINDOW`` of 7 cycles leaves one cycle of
+margin.
 
 The count of ready-low cycles starts again after a cycle in which no snoop
 waits in the stop. The cluster sees such a cycle as one in which
@@ -307,7 +312,7 @@ bits when it is loaded into the port register.
 -----------
 
 A flit that finds the destination's 2-entry ejection queue full bounces and
-returns after one lap of 32 cycles. The stop holds one reservation at a time
+returns after one lap of 30 cycles. The stop holds one reservation at a time
 for one bounced flit, alternating between the directions, and every other
 bounced flit bounces again. The reservation is held in a register with the
 flit's direction and the cycle of its return, which is exactly one lap after
@@ -318,15 +323,16 @@ waits at most one lap for each flit to the same stop that bounced before it.
 -----------------------------------------
 
 Under heavy upstream traffic a stop can see no empty data slot for any length
-of time. A flit that has waited ``DATA_WAIT`` (32) cycles, one lap, in the
-injection queue makes its stop mark the next slot that passes. The mark stays
-on the slot when its flit is ejected, and no other stop fills a marked empty
-slot. The marked slot's flit leaves the ring at its destination within one
-lap, and the empty slot returns to the marking stop within the next. The stop
-therefore injects within ``DATA_WAIT`` plus two laps, 96 cycles, when the
-marked slot's flit is ejected on its first arrival. Each time that flit
-bounces adds one lap. A wait of one lap before marking keeps marks out of
-short bursts, in which an empty slot comes by itself.
+of time. A flit that has waited ``DATA_WAIT`` (32) cycles, a little more than
+one lap, in the injection queue makes its stop mark the next slot that
+passes. The mark stays on the slot when its flit is ejected, and no other
+stop fills a marked empty slot. The marked slot's flit leaves the ring at its
+destination within one lap, and the empty slot returns to the marking stop
+within the next. The stop therefore injects within ``DATA_WAIT`` plus two
+laps, 92 cycles, when the marked slot's flit is ejected on its first
+arrival. Each time that flit bounces adds one lap. A wait of about one lap
+before marking keeps marks out of short bursts, in which an empty slot comes
+by itself.
 
 6.3 Data-port stalls
 --------------------
@@ -334,8 +340,8 @@ short bursts, in which an empty slot comes by itself.
 A cluster may hold ``cl_dout_ready`` low for at most 16 cycles in a row while
 ``cl_dout_valid`` is high (``DOUT_STALL_LIMIT``). At most one flit arrives on
 each direction's data channel in a cycle, so a stall of 16 cycles bounces at
-most 16 flits from each direction. These take at most half of the 32 slots of
-each direction's lap for one extra lap, so the other half still passes every
+most 16 flits from each direction. These take at most 16 of the 30 slots of
+each direction's lap for one extra lap, so the other 14 still pass every
 stop, and marked slots (section 6.2) still reach their stops.
 
 7 Clocks, modes and resets
@@ -410,8 +416,8 @@ then passes a pipeline of 4 stages to the ordering point and to every tile.
 The pipeline is a tree of equal depth, so that every stop leaves reset in the
 same cycle. Its farthest leaves, at ``u_tile_0`` and ``u_tile_7``, are about
 690 um from the synchronizer at the middle of the south edge, and the stages
-on those branches lie about 170 um apart. Each tile registers
-``ring_rst_n`` at its pin like any other input.
+on those branches lie about 170 um apart. The last stage of each branch
+drives its tile's reset tree directly, with no register at the tile's pin.
 
 The minimum length of each reset and what a reset of one domain alone does
 are specified in *ibis-rs ports, formats and registers*, section 6.
@@ -571,7 +577,8 @@ M8, M9   power only
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode, with 5%
 OCV, and hold is closed at FF as well as SS. Every tile port is registered
-next to its pin. The main budgets are given in the following table.
+next to its pin, with the exceptions given in *ibis-rs ports, formats and
+registers*, section 2.1. The main budgets are given in the following table.
 
 ===========================  ================================  ==================
 Path                         Budget                            Rest of 714 ps
