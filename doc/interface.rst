@@ -227,22 +227,27 @@ issue, and a replay leaves it 48 cycles after the first issue.
 
 A request is accepted on ``cl_req`` and waits in a 4-entry queue. Stops 0 to
 3 inject requests counterclockwise and stops 4 to 7 clockwise. A request is
-injected into the first empty request slot at the middle stage. The txn field
-names the credit: the cluster may present a request only with a txn below
-``REQ_CREDITS`` whose previous completion has been delivered. A request with
-a txn that is still outstanding, or with a txn of ``REQ_CREDITS`` or more, is
+injected into the first empty request slot at the middle stage. A hole
+request (section 4.3) takes an empty request slot ahead of a queued request.
+``cl_req_ready`` follows the rule of ``cl_din_ready`` in section 4.6, with the
+4-entry request queue in place of the data queues. The txn field names the
+credit: the cluster may present a request only with a txn below
+``REQ_CREDITS`` whose previous completion has been delivered. A request with a
+txn that is still outstanding, or with a txn of ``REQ_CREDITS`` or more, is
 dropped and sets ``ERROR.txn_reuse``.
 
 4.3 Ordering point, snoops and completions
 ------------------------------------------
 
 The ordering point issues at most one clockwise snoop per cycle. It takes a
-replay first, then an empty issue for a hole request, and otherwise alternates
-between its CW and CCW request queues. Each snoop gets the next value of an
-8-bit tag counter, which starts at 0 after reset. An empty issue takes no tag
-and has no response slot. The ordering point counts the hole requests that it
-has received and leaves one issue slot empty for each. The empty response slot with the same tag follows exactly
-16 cycles behind the snoop, and the two keep that gap around the ring.
+replay first, then an empty issue for a hole request, and otherwise the head
+of its CW or CCW request queue. After an issue from one queue the other queue
+has priority, and the CW queue has it after reset. Each snoop gets the next
+value of an 8-bit tag counter, which starts at 0 after reset. An empty issue
+takes no tag and has no response slot. The ordering point counts the hole
+requests that it has received and leaves one issue slot empty for each. The
+empty response slot with the same tag follows exactly 16 cycles behind the
+snoop, and the two keep that gap around the ring.
 
 After one lap the snoop meets its slot at the ordering point. If the slot's
 response bit 15 is 0, the ordering point sends a completion to the source
@@ -262,16 +267,20 @@ must reset the ring and the clusters before it relies on the order again.
 A stop delivers every completion addressed to it on ``cl_snp``. A foreign
 snoop takes the port ahead of a completion, and a completion uses a beat that
 no snoop needs, and is loaded into the port register only when the snoop
-queue is empty. A completion that has waited ``HOLE_WAIT`` (64) cycles at the
-head of the completion buffer makes its stop send one hole request to the
-ordering point, in a cycle in which a foreign snoop takes the port. The
-ordering point then leaves one issue slot empty, and the hole gives every stop
-one free beat. A stop has at most one hole request in flight, from its
-injection until an empty snoop slot reaches the stop's first stage. While the
-snoop queue is empty, the completion at the head of the buffer is therefore
-delivered within ``HOLE_WAIT`` + 60 cycles. Each completion behind it, and
-each snoop that the cluster's stalls left in the queue, can cost one more
-hole.
+queue is empty.
+
+A completion that has waited ``HOLE_WAIT`` (64) cycles at the head of the
+completion buffer makes its stop send one hole request to the ordering point,
+in a cycle in which a foreign snoop waits in the snoop queue or is delivered
+in its cycle 3. The ordering point then leaves one issue slot empty, and the
+hole gives every stop one free beat. A stop has at most one hole request in
+flight. The flight ends at the first empty snoop slot that reaches the stop's
+first stage 4 or more cycles after the injection. A foreign snoop that takes
+the port between then and the free beat sends a second hole request for the
+same completion. While the snoop queue is empty, the completion at the head of
+the buffer is therefore delivered within ``HOLE_WAIT`` + 60 cycles. Each
+completion behind it, and each snoop that the cluster's stalls left in the
+queue, can cost one more hole.
 
 The stop does not deliver its own cluster's snoops. A txn is free again once
 its completion has been transferred on ``cl_snp``.
@@ -319,7 +328,7 @@ an unanswered or retry-marked entry sets slot bit 15 and
 ``ERROR.unanswered``, and the entry is freed. An answer that is compared in
 cycle 17 itself is merged into that slot. ``RETRIES`` counts every slot in
 which this stop's merge sets bit 15, whether from its own table or from the
-cluster's answer. A snoop that the filter does not deliver leaves its slot
+cluster's answer, and whether or not the slot already carries bit 15. A snoop that the filter does not deliver leaves its slot
 unchanged.
 
 4.6 Data flits
@@ -357,12 +366,16 @@ pin register, whether or not ``cl_din_valid`` was high. While one queue stays
 full, ready is therefore never high in two cycles in a row.
 
 At the destination a flit is ejected into the 2-entry ejection queue, which
-feeds the ``cl_dout`` port register. When the queue is full the flit passes
-on with bounced set and comes back after one lap. The stop holds at most one
-reservation. A flit that bounces for the second time while no reservation is
-held takes it, and when flits of both directions do so in one cycle, the
-directions take turns. The reserved flit is known by its direction and its
-src, kind and txn fields. While the reservation is held, every other flit,
+feeds the ``cl_dout`` port register. An entry that the port register empties
+takes a flit from the next cycle. Two flits ejected in one cycle enter the
+queue CW first. When the queue is full the flit passes on with bounced set
+and comes back after one lap. The stop holds at most one reservation. A flit
+that bounces for the second time while no reservation is held takes it, and
+when flits of both directions do so in one cycle, the directions take turns.
+After reset the CW flit wins the first tie (section 4.7), and takes the
+reservation the first time flits of both directions bounce for the second
+time in one cycle. The reserved flit is known by its direction, its bounced
+bit and its src, kind and txn fields. While the reservation is held, every other flit,
 bounced or not, may take an entry only if one stays free, and bounces
 otherwise. The reserved flit takes the free entry on its next arrival. A lap
 is 30 cycles, longer than the 16 cycles for which the cluster may hold
@@ -402,6 +415,9 @@ Two data flits to one stop in one cycle            Both can be ejected. When one
                                                    last such tie takes it. The other flit
                                                    bounces.
 A completion and a snoop for one snoop-port beat   The snoop goes first.
+A register write and an event on the same          An error raised in the cycle of a clearing
+register in one cycle                              write stays set. Otherwise the order is
+                                                   free.
 A register write and a ring reset                  Section 6.
 =================================================  ==========================================
 
@@ -419,8 +435,9 @@ request that brings the line in
 Report an eviction only once it needs no more snoops for the line,   evict_underflow at 0
 and report one for a request that completes with response bit 15
 set, to balance its fill
-Answer each delivered snoop exactly once on ``cl_rsp``, no later     late_answer, unanswered
-than ``ANSWER_WINDOW`` (7) cycles after the snoop's transfer
+Answer each delivered snoop exactly once on ``cl_rsp``, from the     late_answer, unanswered
+cycle of the snoop's transfer to ``ANSWER_WINDOW`` (7) cycles
+after it
 Answer with response bit 15 at 0                                     RETRIES
 Hold ``cl_snp_ready`` low in at most 4 cycles with ``cl_snp_valid``  snoop_overflow,
 high between two restarts (below)                                    unanswered
@@ -488,8 +505,9 @@ The register port uses a four-phase handshake on ``reg_clk``. The host raises
 ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata``, holds them until
 ``rp_ack`` rises, then lowers ``rp_req``. The port lowers ``rp_ack`` after
 ``rp_req`` falls. ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack`` is
-high. ``rp_rdata`` is 0 when ``rp_err`` is 1, and a tile write returns its
-write data. A transfer takes about 40 ``ring_clk`` cycles and 6 ``reg_clk``
+high. ``rp_rdata`` is 0 when ``rp_err`` is 1. A tile write returns its write
+data, and a top write returns the register's value before the write. A
+transfer takes about 40 ``ring_clk`` cycles and 6 ``reg_clk``
 cycles.
 
 7.2 Addresses
@@ -499,7 +517,8 @@ cycles.
 ``rp_addr[14:12]`` is the stop, and for a top register it is ignored.
 ``rp_addr[9:2]`` is the register index. An address with ``rp_addr[11:10]`` or
 ``rp_addr[1:0]`` nonzero, an index that is not listed, or a write to a
-read-only register completes with ``rp_err`` and changes nothing.
+read-only register completes with ``rp_err`` and changes nothing. In both
+register maps, bits that are not listed read 0 and ignore writes.
 
 7.3 Tile registers
 ------------------

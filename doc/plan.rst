@@ -221,8 +221,8 @@ When every other stop's snoops hit at a stop that has no snoop of its own in
 flight, no such beat comes. The completion at the head of the buffer therefore
 sends one hole request after ``HOLE_WAIT`` (64) cycles, and the ordering point
 answers it with one empty issue slot, which gives every stop one free beat. A
-hole request is in flight from its injection until an empty snoop slot next
-reaches the stop's ring-in pins, and a stop has at most one in flight.
+stop has at most one hole request in flight, and the end of the flight is
+specified in *ibis-rs ports, formats and registers*, section 4.3.
 
 The time from the hole request's injection to the completion's transfer is
 given in the following table for stop 4. Stops 5 to 7 take as long, and
@@ -312,12 +312,13 @@ bits when it is loaded into the port register.
 -----------
 
 A flit that finds the destination's 2-entry ejection queue full bounces and
-returns after one lap of 30 cycles. The stop holds one reservation at a time
-for one bounced flit, alternating between the directions, and every other
-bounced flit bounces again. The reservation is held in a register with the
-flit's direction and the cycle of its return, which is exactly one lap after
-the bounce. Each reservation is released within one lap, so a bounced flit
-waits at most one lap for each flit to the same stop that bounced before it.
+returns after one lap of 30 cycles. The stop holds at most one reservation,
+taken by a flit at its second bounce, in a register with the flit's direction
+and its src, kind and txn fields. A flit matches it only with its bounced bit
+set. The reserved flit is ejected within one lap of taking the reservation.
+Other bounced flits have no bound on their delivery while the cluster drains
+more slowly than flits arrive. The rules are specified in *ibis-rs ports,
+formats and registers*, section 4.6.
 
 6.2 Injection under full upstream traffic
 -----------------------------------------
