@@ -30,11 +30,11 @@ Pin             To provide
 ``scan_en``     1 in shift, 0 otherwise, static within a mode
 ==============  ==============================================================
 
-The minimum reset lengths, and what a reset of one domain alone does, are in
-*ibis-rs ports, formats and registers*, section 6. The clusters must be reset
-with the ring, or must drop their outstanding requests when the ring is reset
-alone. After a ring reset, software clears ``CONTROL.forward_all`` of a stop
-only once its cluster holds no lines.
+The minimum reset lengths, and what each reset does alone and with the other,
+are in *ibis-rs ports, formats and registers*, section 6. The clusters must be
+reset with the ring, or must drop their outstanding requests when the ring is
+reset alone. After a ring reset, software clears ``CONTROL.forward_all`` of a
+stop only once its cluster holds no lines.
 
 3 Port timing
 =============

@@ -269,16 +269,20 @@ snoop takes the port ahead of a completion, and a completion uses a beat that
 no snoop needs, and is loaded into the port register only when the snoop
 queue is empty.
 
-A completion that has waited ``HOLE_WAIT`` (64) cycles at the head of the
-completion buffer makes its stop send one hole request to the ordering point,
-in a cycle in which a foreign snoop waits in the snoop queue or is delivered
-in its cycle 3. The ordering point then leaves one issue slot empty, and the
-hole gives every stop one free beat. A stop has at most one hole request in
-flight. The flight ends at the first empty snoop slot that reaches the stop's
-first stage 4 or more cycles after the injection. A foreign snoop that takes
-the port between then and the free beat sends a second hole request for the
-same completion. While the snoop queue is empty, the completion at the head of
-the buffer is therefore delivered within ``HOLE_WAIT`` + 60 cycles. Each
+A completion that has been the head of the completion buffer for ``HOLE_WAIT``
+(64) cycles makes its stop send one hole request to the ordering point. The
+wait starts in the first cycle in which the completion is the head, which is
+the cycle after the previous head is loaded into the port register, or cycle 2
+of a completion that reaches an empty buffer. With that first cycle H, the
+hole request is injected in cycle H + 64 at the earliest, in a cycle in which
+a foreign snoop waits in the snoop queue or is delivered in its cycle 3. The
+ordering point then leaves one issue slot empty, and the hole gives every stop
+one free beat. A stop has at most one hole request in flight. The flight ends
+at the first empty snoop slot that reaches the stop's first stage 4 or more
+cycles after the injection. A foreign snoop that takes the port between then
+and the free beat sends a second hole request for the same completion. While
+the snoop queue is empty, the completion at the head of the buffer is
+therefore delivered within ``HOLE_WAIT`` + 60 cycles of cycle H. Each
 completion behind it, and each snoop that the cluster's stalls left in the
 queue, can cost one more hole.
 
@@ -308,8 +312,9 @@ The filter has 4 banks of ``FILTER_COUNTERS`` 8-bit counters. The region
 number R = PA[47:12] selects bank R[1:0]. Within the bank the counter index is
 (h x ``FILTER_COUNTERS``) >> 16, where h is the 16-bit XOR of R[17:2] and
 R[33:18] with R[35:34] XORed into h[1:0]. A fill report increments the
-counter, which stays at 255 once there. An eviction decrements it. An eviction
-at 0 leaves 0 and sets ``ERROR.evict_underflow``. ``cl_rpt_ready`` is high in
+counter and an eviction decrements it. A counter that reaches 255 stays at
+255, and evictions no longer change it until a ring reset. An eviction at 0
+leaves 0 and sets ``ERROR.evict_underflow``. ``cl_rpt_ready`` is high in
 every cycle out of reset, and a report accepted in cycle c has updated its
 counter before any snoop that reaches the ring-in pins in cycle c + 1 or later
 is looked up.
@@ -384,12 +389,13 @@ after it takes the reservation. Flits that bounce while the reservation is
 held wait for a later one. No bound on their delivery holds while the cluster
 drains more slowly than flits arrive.
 
-A flit that has waited ``DATA_WAIT`` (32) cycles in the injection queue makes
-its stop mark the next occupied slot that passes and is not marked yet with
-the reserved bit. No other stop fills a reserved empty slot. The marking stop
-fills the first reserved empty slot that reaches it and clears the mark, even
-when it has no flit left to send. Each marking stop therefore injects within
-two laps, plus one lap for each bounce of the marked slot's flit.
+A flit that has waited ``DATA_WAIT`` (32) cycles in the injection queue,
+counted from its entry into the queue, makes its stop mark the next occupied
+slot that passes and is not marked yet with the reserved bit. No other stop
+fills a reserved empty slot. The marking stop fills the first reserved empty
+slot that reaches it and clears the mark, even when it has no flit left to
+send. Each marking stop therefore injects within two laps, plus one lap for
+each bounce of the marked slot's flit.
 
 Flits from one source to one destination can arrive out of order, because one
 can bounce while a later one is ejected.
@@ -483,17 +489,25 @@ after the tile's ``ring_rst_n`` falls and stays low until the reset ends.
 two synchronizers, so ``rp_ack`` can fall up to 3 ``reg_clk`` cycles later.
 
 A ring reset alone drops every request, snoop, completion and data flit in
-flight, empties every queue and the response table, clears the filter
-counters and returns every credit. ``CONTROL.forward_all`` returns to 1, so
-every foreign snoop is delivered until software clears it, which it must do
-only once the cluster holds no lines. The clusters must be reset with the ring
-or drop their outstanding requests. A register transfer in flight waits, and
-is carried out against the reset state once the ring leaves reset.
+flight, empties every queue and the response table, clears the filter counters
+and returns every credit. ``CONTROL.forward_all`` returns to 1, so every
+foreign snoop is delivered until software clears it, which it must do only
+once the cluster holds no lines. The clusters must be reset with the ring or
+drop their outstanding requests. Once the ring has left reset, the register
+master starts no transfer for 64 ``ring_clk`` cycles. A register transfer in
+flight completes with its result from before the reset if the register port
+had seen its acknowledge. Otherwise it waits, and is carried out against the
+reset state once the ring has left reset and the 64 cycles have passed.
 
 A register reset alone drops ``rp_ack`` and any transfer that the register
 port holds. The host must present the transfer again. A write in flight can
 therefore be carried out twice, and every register is written so that doing
 so is harmless. The ring keeps running.
+
+Both resets together, with the register reset falling within one ``reg_clk``
+cycle of the ring reset and either released first, leave every register at
+its reset value once both have ended. A transfer in flight is dropped and
+must be presented again.
 
 7 Register port and register map
 ================================

@@ -219,10 +219,11 @@ loaded into the port register only in a beat that no snoop needs, which is a
 beat in which the stop's own snoop or an empty slot would have been delivered.
 When every other stop's snoops hit at a stop that has no snoop of its own in
 flight, no such beat comes. The completion at the head of the buffer therefore
-sends one hole request after ``HOLE_WAIT`` (64) cycles, and the ordering point
-answers it with one empty issue slot, which gives every stop one free beat. A
-stop has at most one hole request in flight, and the end of the flight is
-specified in *ibis-rs ports, formats and registers*, section 4.3.
+sends one hole request once it has been the head for ``HOLE_WAIT`` (64)
+cycles, and the ordering point answers it with one empty issue slot, which
+gives every stop one free beat. A stop has at most one hole request in flight,
+and the end of the flight is specified in *ibis-rs ports, formats and
+registers*, section 4.3.
 
 The time from the hole request's injection to the completion's transfer is
 given in the following table for stop 4. Stops 5 to 7 take as long, and
@@ -420,8 +421,8 @@ same cycle. Its farthest leaves, at ``u_tile_0`` and ``u_tile_7``, are about
 on those branches lie about 170 um apart. The last stage of each branch
 drives its tile's reset tree directly, with no register at the tile's pin.
 
-The minimum length of each reset and what a reset of one domain alone does
-are specified in *ibis-rs ports, formats and registers*, section 6.
+The minimum length of each reset, and what each reset does alone and with the
+other, are specified in *ibis-rs ports, formats and registers*, section 6.
 
 8 Floorplan
 ===========
