@@ -373,14 +373,14 @@ full, ready is therefore never high in two cycles in a row.
 At the destination a flit is ejected into the 2-entry ejection queue, which
 feeds the ``cl_dout`` port register. An entry that the port register empties
 takes a flit from the next cycle. Two flits ejected in one cycle enter the
-queue CW first. When the queue is full the flit passes on with bounced set
-and comes back after one lap. The stop holds at most one reservation. A flit
-that bounces for the second time while no reservation is held takes it, and
-when flits of both directions do so in one cycle, the directions take turns.
-After reset the CW flit wins the first tie (section 4.7), and takes the
-reservation the first time flits of both directions bounce for the second
-time in one cycle. The reserved flit is known by its direction, its bounced
-bit and its src, kind and txn fields. While the reservation is held, every other flit,
+queue CW first. When the queue is full the flit passes on with bounced set and
+comes back after one lap. The stop holds at most one reservation. A flit that
+bounces for the second time while no reservation is held takes it, and when
+flits of both directions do so in one cycle, the directions take turns. After
+reset the CW flit wins the first tie (section 4.7), and takes the reservation
+the first time flits of both directions bounce for the second time in one
+cycle. The reserved flit is known by its direction, its bounced bit and its
+src, kind and txn fields. While the reservation is held, every other flit,
 bounced or not, may take an entry only if one stays free, and bounces
 otherwise. The reserved flit takes the free entry on its next arrival. A lap
 is 30 cycles, longer than the 16 cycles for which the cluster may hold
@@ -521,8 +521,7 @@ The register port uses a four-phase handshake on ``reg_clk``. The host raises
 ``rp_req`` falls. ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack`` is
 high. ``rp_rdata`` is 0 when ``rp_err`` is 1. A tile write returns its write
 data, and a top write returns the register's value before the write. A
-transfer takes about 40 ``ring_clk`` cycles and 6 ``reg_clk``
-cycles.
+transfer takes about 40 ``ring_clk`` cycles and 6 ``reg_clk`` cycles.
 
 7.2 Addresses
 -------------
