@@ -57,7 +57,8 @@
    "+test=order",
    "+test=starve",
    "+test=reservation",
-   "+test=saturate"
+   "+test=saturate",
+   "+test=hole_wait"
   ]
  },
  "spec": "doc/plan.rst",

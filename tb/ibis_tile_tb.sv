@@ -277,6 +277,23 @@ module ibis_tile_tb;
   comp_t comp_sched [$];
   comp_t comp_pend [$];                  // due holds the arrival cycle
 
+  // Completion buffer seen from the pins. A completion is in it from cycle 2
+  // after its ring-in cycle until it is loaded into cl_snp, and left holds
+  // the first cycle in which it is on cl_snp.
+  typedef struct packed {
+    int entered;
+    int left;
+  } buffered_t;
+  buffered_t buffered [$];
+  int buffer_left_at;                    // left of the last entry dropped
+  int bound_from [16];                   // start of the delivery bound, by txn
+  typedef struct packed {
+    int since;                           // cycle in which the head became the head
+    int waited;
+    bit popped;                          // the one before it left, not an empty buffer
+  } hole_rec_t;
+  hole_rec_t hole_log [$];
+
   logic [15:0] order_now;
   logic [15:0] order_clear;
   logic [15:0] own_seen;                 // own snoops on the pins in this cycle
@@ -451,6 +468,39 @@ module ibis_tile_tb;
     return inj_expect[d].size() ? inj_expect[d][0].accepted : 1 << 30;
   endfunction
 
+  // First cycle at the head for the completion that is the head in cycle
+  // c, or -1 with the buffer empty. A completion becomes the head when it
+  // enters an empty buffer or when the one before it leaves.
+  function automatic int head_since(input int c, output bit popped);
+    int previous;
+    previous = buffer_left_at;
+    popped = 0;
+    foreach (buffered[i]) begin
+      if (buffered[i].entered <= c && buffered[i].left > c) begin
+        popped = previous > buffered[i].entered;
+        return popped ? previous : buffered[i].entered;
+      end
+      previous = buffered[i].left;
+    end
+    return -1;
+  endfunction
+
+  // Oldest completion leaves the buffer. Returns the cycle in which it
+  // became the head.
+  function automatic int leave_buffer();
+    int previous;
+    previous = buffer_left_at;
+    foreach (buffered[i]) begin
+      if (buffered[i].left == 1 << 30) begin
+        buffered[i].left = cyc;
+        return (previous > buffered[i].entered) ? previous : buffered[i].entered;
+      end
+      previous = buffered[i].left;
+    end
+    fail("bench: completion loaded into cl_snp from an empty buffer");
+    return cyc;
+  endfunction
+
   // =========================================================================
   // Model reset, used at every ring reset
   // =========================================================================
@@ -472,6 +522,8 @@ module ibis_tile_tb;
     req_expect.delete();
     comp_sched.delete();
     comp_pend.delete();
+    buffered.delete();
+    buffer_left_at = -1000;
     order_now = '0;
     order_clear = '0;
     own_seen = '0;
@@ -569,6 +621,7 @@ module ibis_tile_tb;
       c.due = cyc - 3;
       c.flit = f;
       comp_pend.push_back(c);
+      buffered.push_back('{entered: cyc - 1, left: 1 << 30});
       if (debug) $display("dbg %0d completion arrives txn %0d", cyc - 3, f[RQ_TXN_HI:RQ_TXN_LO]);
       if (ov) fail($sformatf("completion for this stop passed on, dir %0d: %h", d, o));
       return;
@@ -596,6 +649,24 @@ module ibis_tile_tb;
       foreach (comp_pend[i]) if (cyc - comp_pend[i].due >= HOLE_WAIT) allowed = 1;
       if (o !== hole_flit(S)) fail($sformatf("hole request format: expected %h, seen %h", hole_flit(S), o));
       if (!allowed) fail("hole request with no completion waiting HOLE_WAIT cycles");
+
+      // The request left the stop two cycles before the ring-out pins. The
+      // completion then at the head must have been the head for HOLE_WAIT
+      // cycles, so no hole request leaves before cycle h + 64 when the head
+      // became the head in cycle h.
+      begin
+        int since;
+        bit popped;
+        since = head_since(cyc - 2, popped);
+        if (since < 0) fail("hole request with the completion buffer empty");
+        else begin
+          hole_log.push_back('{since: since, waited: cyc - 2 - since, popped: popped});
+          if (debug) $display("dbg %0d hole request, head since %0d", cyc - 2, since);
+          if (cyc - 2 - since < HOLE_WAIT)
+            fail($sformatf("hole request in cycle %0d, %0d cycles after its head completion became the head in %0d",
+                           cyc - 2, cyc - 2 - since, since));
+        end
+      end
       if (debug) $display("dbg %0d hole request, in flight %0b since %0d", cyc, hole_in_flight, hole_sent_at);
       if (hole_in_flight) fail("second hole request while one is in flight");
       hole_in_flight = 1;
@@ -955,8 +1026,13 @@ module ibis_tile_tb;
         if (at < 0) fail($sformatf("completion on cl_snp with none pending: %h", m));
         else begin
           logic [SNP_W-1:0] e;
+          int head;
           e = completion_message(comp_pend[at].flit, S);
           if (m !== e) fail($sformatf("cl_snp completion: expected %h, seen %h", e, m));
+          // Delivery bound from the arrival, or from the cycle it reached the
+          // head behind an earlier completion
+          head = leave_buffer();
+          bound_from[m[SP_TXN_HI:SP_TXN_LO]] = (head > comp_pend[at].due + 2) ? head : comp_pend[at].due;
         end
       end
     end
@@ -979,8 +1055,9 @@ module ibis_tile_tb;
       txn = int'(m[SP_TXN_HI:SP_TXN_LO]);
       foreach (comp_pend[i])
         if (comp_pend[i].flit[RQ_TXN_HI:RQ_TXN_LO] == 4'(txn)) begin
-          if (conforming && cyc - comp_pend[i].due > HOLE_WAIT + 60)
-            fail($sformatf("completion txn %0d delivered %0d cycles after arrival", txn, cyc - comp_pend[i].due));
+          if (conforming && cyc - bound_from[txn] > HOLE_WAIT + 60)
+            fail($sformatf("completion txn %0d delivered %0d cycles after arrival, %0d after it reached the head",
+                           txn, cyc - comp_pend[i].due, cyc - bound_from[txn]));
           comp_pend.delete(i);
           break;
         end
@@ -1680,6 +1757,10 @@ module ibis_tile_tb;
     order_clear = '0;
 
     while (recent_dout.size() && recent_dout[0].delivered < cyc - 8) void'(recent_dout.pop_front());
+    while (buffered.size() && buffered[0].left < cyc - 16) begin
+      buffer_left_at = buffered[0].left;
+      void'(buffered.pop_front());
+    end
 
     // Reservation marks and hole requests that must have appeared
     if (judge && require_marks)
@@ -2321,6 +2402,46 @@ module ibis_tile_tb;
       fail($sformatf("snoop tag %h to saturated region %h not delivered after %s", tag, region, after));
   endtask
 
+  // Completions queued while foreign snoops take every beat of the snoop
+  // port. Each one after the first becomes the head when the one before it
+  // is loaded into cl_snp, and the hole check in check_request_out measures
+  // its wait from there. A head's first hole request must also leave within
+  // HOLE_WAIT + 16 cycles, since a snoop takes the port in every cycle.
+  localparam int HOLE_WAIT_REQUESTS = 5;
+
+  task automatic run_hole_wait();
+    int start, last_since, heads, popped_heads;
+    write_control(32'h1);
+    p_foreign = 1000; p_own = 1000;
+    op_enable = 1;
+    tick(20);
+    for (int txn = 0; txn < HOLE_WAIT_REQUESTS; txn++) present_request(4'(txn));
+    while (req_held || req_pending) tick(1);
+    start = cyc;
+    while (credits_free() != REQ_CREDITS && cyc < start + 3000) tick(1);
+    if (credits_free() != REQ_CREDITS) fail("hole_wait run: completions not delivered");
+
+    last_since = -1;
+    heads = 0;
+    popped_heads = 0;
+    foreach (hole_log[i]) begin
+      $display("hole request %0d: head since cycle %0d (%s), waited %0d cycles", i, hole_log[i].since,
+               hole_log[i].popped ? "after the one before it left" : "into an empty buffer", hole_log[i].waited);
+      if (hole_log[i].since != last_since) begin
+        heads++;
+        if (hole_log[i].popped) popped_heads++;
+        if (hole_log[i].waited > HOLE_WAIT + 16)
+          fail($sformatf("first hole request of the head from cycle %0d sent after %0d cycles", hole_log[i].since,
+                         hole_log[i].waited));
+      end
+      last_since = hole_log[i].since;
+    end
+    if (popped_heads < 2)
+      fail($sformatf("hole_wait run: %0d hole requests for %0d heads, %0d of them behind an earlier completion",
+                     hole_log.size(), heads, popped_heads));
+    finish_run();
+  endtask
+
   task automatic run_slow_cluster();
     write_control(32'h1);
     p_foreign = 700; p_own = 500; p_hot = 0;
@@ -2763,6 +2884,7 @@ module ibis_tile_tb;
       "starve":       S = 3'd0;
       "reservation":  S = 3'd6;
       "saturate":     S = 3'd5;
+      "hole_wait":    S = 3'd3;
       default:        S = 3'(seed);
     endcase
     req_dir  = requests_go_cw(S) ? CW : CCW;
@@ -2838,6 +2960,7 @@ module ibis_tile_tb;
       "starve":       run_starve();
       "reservation":  run_reservation();
       "saturate":     run_saturate();
+      "hole_wait":    run_hole_wait();
       default:        run_random();
     endcase
   end
