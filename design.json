@@ -74,9 +74,9 @@
    "+test=random +seed=3",
    "+test=collide",
    "+test=registers",
-   "+test=ring_reset",
+   "+test=ring_reset,ring_reset_sweep",
    "+test=reg_reset",
-   "+test=both_reset",
+   "+test=both_reset,both_reset_sweep",
    "+test=bounce",
    "+test=hog",
    "+test=sweep"

@@ -30,6 +30,11 @@ module ibis_top_tb;
   localparam int RESET_ACTS  = 10;
   localparam int WAKE_LIMIT  = 16;
 
+  // An acknowledge raised before a ring reset reached the master still
+  // crosses to reg_clk, so rp_ack can rise up to this many reg_clk cycles
+  // after the ring pin falls.
+  localparam int ACK_CROSSING = 3;
+
   localparam int LAP         = 30;
 
   // ---------------------------------------------------------------------------
@@ -1269,6 +1274,7 @@ module ibis_top_tb;
   bit reg_hold   = 1;
   int reg_assert = 0;
   int reg_edges  = 0;
+  int ring_edges = 0;
   bit ack_prev   = 0;
   bit req_prev   = 0;
 
@@ -1279,7 +1285,7 @@ module ibis_top_tb;
       else begin
         if (rp_ack && !ack_prev && !req_prev) fail("rp_ack rose while rp_req is low");
         if (!rp_ack && ack_prev && req_prev) fail("rp_ack fell while rp_req is high");
-        if (rp_ack && !ack_prev && ring_hold && cycle - ring_assert >= RESET_ACTS)
+        if (rp_ack && !ack_prev && ring_hold && reg_edges - ring_edges > ACK_CROSSING)
           fail("rp_ack rose during a ring reset");
       end
     end else if (reg_edges - reg_assert >= 4 && rp_ack !== 1'b0) begin
@@ -1396,6 +1402,7 @@ module ibis_top_tb;
     ring_rst_n = 1'b0;
     ring_hold = 1;
     ring_assert = cycle;
+    ring_edges = reg_edges;
     $display("NOTE ring reset falls at cycle %0d (%0t)", cycle, $realtime);
     flush_ring_model();
   endtask
@@ -2120,6 +2127,223 @@ module ibis_top_tb;
     reg_expect(top_addr(OREG_ISSUES), 32'(accepted_total), "ISSUES");
   endtask
 
+  // Ring reset under a register transfer. The ring pin falls for its
+  // shortest time at every ring_clk cycle from the request on, and each
+  // acknowledge must carry the transfer's own result. The transfer rotates
+  // over a tile INFO read, a tile CONTROL write and an OP_INFO read, so
+  // seeds 1 to 3 together put each kind at every offset. The master starts
+  // nothing for a while after a ring reset, so the wait for rp_ack is long.
+  localparam int SWEEP_LAST = 200;
+  localparam int SWEEP_WAIT = 400;     // reg_clk cycles
+  localparam int START_HOLD = 72;      // ring_clk cycles from the pin's release
+
+  task automatic test_ring_reset_sweep();
+    int acks_before, acks_after;
+    watchdog = cycle + 60000;
+    set_idle_policy();
+    acks_before = 0;
+    acks_after = 0;
+
+    for (int o = 0; o <= SWEEP_LAST; o++) begin
+      int k, kind, n, asked;
+      bit wr;
+      logic [15:0] addr;
+      logic [31:0] value, expect_value;
+      string name;
+
+      k = o % NS;
+      kind = (o + seed) % 3;
+      wr = (kind == 1);
+      case (kind)
+        0: begin
+          addr = tile_addr(k, TREG_INFO);
+          value = '0;
+          expect_value = ibis_ref_pkg::info_value(3'(k));
+          name = $sformatf("read of INFO of stop %0d", k);
+        end
+        1: begin
+          addr = tile_addr(k, TREG_CONTROL);
+          value = (o % 2 == 0) ? 32'h2 : 32'h3;
+          expect_value = value;
+          name = $sformatf("write of %h to CONTROL of stop %0d", value, k);
+        end
+        default: begin
+          addr = top_addr(OREG_INFO);
+          value = '0;
+          expect_value = TOP_ID;
+          name = "read of OP_INFO";
+        end
+      endcase
+
+      @(negedge reg_clk);
+      rp_write = wr;
+      rp_addr  = addr;
+      rp_wdata = value;
+      rp_req   = 1'b1;
+      asked    = cycle;
+      fork
+        begin
+          n = 0;
+          do begin
+            @(negedge reg_clk);
+            n++;
+          end while (rp_ack !== 1'b1 && n < SWEEP_WAIT);
+          if (rp_ack !== 1'b1) begin
+            fail($sformatf("ring reset %0d cycles into the %s: no rp_ack in %0d reg_clk cycles", o, name, SWEEP_WAIT));
+          end else begin
+            if (ring_assert >= asked) acks_after++;
+            else acks_before++;
+            if (rp_err !== 1'b0 || rp_rdata !== expect_value)
+              fail($sformatf("ring reset %0d cycles into the %s: rp_rdata %h rp_err %b, expected %h and 0",
+                             o, name, rp_rdata, rp_err, expect_value));
+          end
+          rp_req = 1'b0;
+          n = 0;
+          do begin
+            @(negedge reg_clk);
+            n++;
+          end while (rp_ack !== 1'b0 && n < SWEEP_WAIT);
+          if (rp_ack !== 1'b0) fail($sformatf("ring reset %0d cycles into the %s: rp_ack stays high", o, name));
+        end
+        begin
+          repeat (o) @(posedge ring_clk);
+          #(0.05 + 0.1 * pick(6));
+          ring_reset_begin();
+          #(16 * period_ns);
+          ring_reset_end(1'b0);
+        end
+      join
+
+      // The next request waits until the master may start again
+      while (cycle < ring_release + START_HOLD) @(posedge ring_clk);
+    end
+
+    $display("NOTE ring reset sweep: %0d transfers acknowledged before the ring pin fell, %0d after",
+             acks_before, acks_after);
+    check_errors_clear();
+    reg_expect(top_addr(OREG_CONTROL), 32'h4, "OP_CONTROL after the ring reset sweep");
+  endtask
+
+  // Every register at its reset value, with the ring idle since the reset
+  task automatic expect_reset_values(input string when);
+    reg_expect(top_addr(OREG_CONTROL), 32'h4, {"OP_CONTROL ", when});
+    reg_expect(top_addr(OREG_ERROR), 32'h0, {"OP_ERROR ", when});
+    reg_expect(top_addr(OREG_INFO), TOP_ID, {"OP_INFO ", when});
+    reg_expect(top_addr(OREG_ISSUES), 32'h0, {"ISSUES ", when});
+    reg_expect(top_addr(OREG_REPLAYS), 32'h0, {"REPLAYS ", when});
+    reg_expect(top_addr(OREG_HOLES), 32'h0, {"HOLES of the top ", when});
+    for (int k = 0; k < NS; k++) begin
+      string stop;
+      stop = $sformatf(" of stop %0d %s", k, when);
+      reg_expect(tile_addr(k, TREG_CONTROL), 32'h1, {"CONTROL", stop});
+      reg_expect(tile_addr(k, TREG_ERROR), 32'h0, {"ERROR", stop});
+      reg_expect(tile_addr(k, TREG_INFO), ibis_ref_pkg::info_value(3'(k)), {"INFO", stop});
+      reg_expect(tile_addr(k, TREG_SNOOPS), 32'h0, {"SNOOPS", stop});
+      reg_expect(tile_addr(k, TREG_COMPLETIONS), 32'h0, {"COMPLETIONS", stop});
+      reg_expect(tile_addr(k, TREG_RETRIES), 32'h0, {"RETRIES", stop});
+      reg_expect(tile_addr(k, TREG_BOUNCES), 32'h0, {"BOUNCES", stop});
+      reg_expect(tile_addr(k, TREG_HOLES), 32'h0, {"HOLES", stop});
+    end
+  endtask
+
+  // Both resets at their shortest with a register write in flight. Three
+  // release orders take turns: the ring first with the pins falling within
+  // a reg_clk cycle of each other (half the points), the register side
+  // first with the ring pin held on, and the register side first with the
+  // ring pin falling late in the register reset. The host drops the write
+  // when the register pin falls. No rp_ack may follow, and the written
+  // register, moved off its reset value first, must read its reset value.
+  // Every register is read back after the last point, where the ring goes
+  // first.
+  localparam int BOTH_POINTS = 32;
+  localparam int QUIET_AFTER = 6;      // reg_clk cycles
+
+  task automatic test_both_reset_sweep();
+    int acks_before;
+    watchdog = cycle + 40000;
+    set_idle_policy();
+    acks_before = 0;
+
+    for (int p = 0; p < BOTH_POINTS; p++) begin
+      int k, mode, kind, offset;
+      real ring_at, reg_at, ring_low, early;
+      bit acked;
+      logic [15:0] addr;
+      logic [31:0] value, expect_value;
+      string where, target;
+
+      k = (3 * p) % NS;
+      mode = (p % 4 == 0) ? 1 : (p % 4 == 2) ? 2 : 0;
+      kind = (p / 4) % 3;
+      addr = (kind == 0) ? top_addr(OREG_CONTROL) : tile_addr(k, TREG_CONTROL);
+      value = (kind == 1) ? 32'h2 : 32'h0;
+      expect_value = (kind == 0) ? 32'h4 : 32'h1;
+      target = (kind == 0) ? "OP_CONTROL" : $sformatf("CONTROL of stop %0d", k);
+      offset = pick((kind == 0) ? 40 : 90);
+
+      if (kind == 0) reg_write(addr, 32'(5 + p % 3));
+      else write_control(k, 32'h3);
+
+      // Pin times from the request
+      ring_low = 16 * period_ns;
+      ring_at  = offset * period_ns + 0.05 + 0.1 * pick(6);
+      reg_at   = ring_at + 0.5 * (pick(39) - 19);
+      case (mode)
+        1: ring_low = reg_at + 40.0 - ring_at + 0.5 + 0.5 * pick(20);
+        2: begin
+          reg_at  = offset * period_ns + 0.3;
+          ring_at = reg_at + 40.0 - ring_low + 0.5 + 0.5 * pick(12);
+        end
+        default: ;
+      endcase
+      early = (reg_at < ring_at) ? reg_at : ring_at;
+      if (early < 0.1) begin
+        ring_at += 0.1 - early;
+        reg_at  += 0.1 - early;
+      end
+      where = $sformatf("point %0d (%s first, ring pin at %0.1f ns for %0.1f ns, register pin at %0.1f ns, write of %h to %h)",
+                        p, (mode == 0) ? "ring" : "register", ring_at, ring_low, reg_at, value, addr);
+
+      @(negedge reg_clk);
+      rp_write = 1'b1;
+      rp_addr  = addr;
+      rp_wdata = value;
+      rp_req   = 1'b1;
+      acked    = 0;
+      fork
+        begin
+          #(ring_at);
+          ring_reset_begin();
+          #(ring_low);
+          ring_reset_end(1'b0);
+        end
+        begin
+          #(reg_at);
+          reg_reset_begin();
+          rp_req = 1'b0;
+          #40.0;
+          reg_reset_end();
+        end
+        while (rp_req) begin
+          @(negedge reg_clk);
+          if (rp_req && rp_ack === 1'b1) acked = 1;
+        end
+      join
+      acks_before += int'(acked);
+
+      // The dropped write is never acknowledged
+      for (int n = 0; n < QUIET_AFTER; n++) begin
+        @(negedge reg_clk);
+        if (rp_ack !== 1'b0) fail($sformatf("rp_ack %b after both resets with no request, %s", rp_ack, where));
+      end
+
+      reg_expect(addr, expect_value, {target, " after both resets at ", where});
+      if (kind != 0) reg_expect(top_addr(OREG_CONTROL), 32'h4, {"OP_CONTROL after both resets at ", where});
+      if (p == BOTH_POINTS - 1) expect_reset_values($sformatf("after both resets at point %0d", p));
+    end
+    $display("NOTE both resets: %0d of %0d writes acknowledged before the register pin fell", acks_before, BOTH_POINTS);
+  endtask
+
   task automatic test_bounce();
     logic [31:0] v;
     watchdog = cycle + 6000;
@@ -2445,6 +2669,24 @@ module ibis_top_tb;
     reg_expect(top_addr(OREG_ERROR), 32'h0, "OP_ERROR");
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":         test_workload();
+      "random":           test_random();
+      "collide":          test_collide();
+      "registers":        test_registers();
+      "ring_reset":       test_ring_reset();
+      "reg_reset":        test_reg_reset();
+      "both_reset":       test_both_reset();
+      "ring_reset_sweep": test_ring_reset_sweep();
+      "both_reset_sweep": test_both_reset_sweep();
+      "bounce":           test_bounce();
+      "hog":              test_hog();
+      "sweep":            test_sweep();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
@@ -2463,19 +2705,20 @@ module ibis_top_tb;
     end
     $display("NOTE test %s seed %0d ring period %0.3f ns", test_name, seed, period_ns);
     start_run();
-    case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "collide":    test_collide();
-      "registers":  test_registers();
-      "ring_reset": test_ring_reset();
-      "reg_reset":  test_reg_reset();
-      "both_reset": test_both_reset();
-      "bounce":     test_bounce();
-      "hog":        test_hog();
-      "sweep":      test_sweep();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +test= takes a list of tests, separated by commas and run in order
+    begin
+      string rest;
+      rest = test_name;
+      if (rest.len() == 0) fail("no test named");
+      while (rest.len() > 0) begin
+        int comma;
+        comma = rest.len();
+        for (int i = rest.len() - 1; i >= 0; i--) if (rest[i] == ",") comma = i;
+        run_test(rest.substr(0, comma - 1));
+        rest = (comma < rest.len()) ? rest.substr(comma + 1, rest.len() - 1) : "";
+      end
+    end
     finish_run();
   end
 
