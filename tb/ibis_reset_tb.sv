@@ -1,5 +1,5 @@
 // ============================================================================
-// ibis_reset_tb.sv : control outputs known after reset from an unknown start
+// ibis_reset_tb.sv : known outputs and register values after reset
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -117,12 +117,19 @@ module ibis_reset_tb #(
 
   // Buses are judged by their valid bits. scan_out is left out because the
   // last flop of a chain may be an unreset data flop.
-  int first_unknown [string];
-  int judged;
+  int    first_unknown [string];
+  string unknown_case  [string];
+  int    judged;
+  int    cycle     = 0;
+  bit    judging   = 1'b0;
+  string case_name = "power-up";
 
   function automatic void judge(input string name, input logic value, input int cycle);
     judged++;
-    if ($isunknown(value) && !first_unknown.exists(name)) first_unknown[name] = cycle;
+    if ($isunknown(value) && !first_unknown.exists(name)) begin
+      first_unknown[name] = cycle;
+      unknown_case[name]  = case_name;
+    end
   endfunction
 
   function automatic void judge_outputs(input int cycle);
@@ -149,12 +156,123 @@ module ibis_reset_tb #(
     end
   endfunction
 
+  // Every ring_clk cycle from the first release on
+  always @(negedge ring_clk) begin
+    if (judging) begin
+      judge_outputs(cycle);
+      cycle++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register host
+  // ---------------------------------------------------------------------------
+  localparam int ACK_WAIT = 200;    // reg_clk cycles
+
+  int errors    = 0;
+  int registers = 0;
+
+  function automatic void fail(input string what);
+    errors++;
+    $display("ERROR %s", what);
+  endfunction
+
+  function automatic logic [15:0] tile_addr(input int k, input logic [7:0] index);
+    return {1'b0, 3'(k), 2'b00, index, 2'b00};
+  endfunction
+
+  function automatic logic [15:0] top_addr(input logic [7:0] index);
+    return {1'b1, 3'b000, 2'b00, index, 2'b00};
+  endfunction
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] rdata, output logic err);
+    int n;
+    @(negedge reg_clk);
+    rp_write = 1'b0;
+    rp_addr  = addr;
+    rp_wdata = '0;
+    rp_req   = 1'b1;
+    n = 0;
+    do begin
+      @(negedge reg_clk);
+      n++;
+    end while (rp_ack !== 1'b1 && n < ACK_WAIT);
+    rdata = rp_rdata;
+    err   = rp_err;
+    if (rp_ack !== 1'b1) begin
+      fail($sformatf("read of %h after %s: rp_ack %b after %0d reg_clk cycles", addr, case_name, rp_ack, ACK_WAIT));
+      rdata = 'x;
+    end
+    rp_req = 1'b0;
+    n = 0;
+    do begin
+      @(negedge reg_clk);
+      n++;
+    end while (rp_ack !== 1'b0 && n < ACK_WAIT);
+    if (rp_ack !== 1'b0) fail($sformatf("read of %h after %s: rp_ack %b after rp_req fell", addr, case_name, rp_ack));
+  endtask
+
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] rdata;
+    logic        err;
+    registers++;
+    read_register(addr, rdata, err);
+    if (rdata !== value || err !== 1'b0)
+      fail($sformatf("%s reads %h with rp_err %b after %s, expected %h", name, rdata, err, case_name, value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Both resets under a held write
+  // ---------------------------------------------------------------------------
+
+  // The write is presented and the pins fall 1 ns after the port has raised
+  // req_level, the register pin skew_ns after the ring pin (before it when
+  // negative). Both are held for their shortest time, except that with
+  // register_first the ring pin stays low until 5 ns after the register
+  // pin rises. The host drops the write when the register pin falls.
+  task automatic both_resets(input string name, input logic [15:0] addr, input logic [31:0] value,
+                             input real skew_ns, input bit register_first);
+    case_name = name;
+    @(negedge reg_clk);
+    rp_write = 1'b1;
+    rp_addr  = addr;
+    rp_wdata = value;
+    rp_req   = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #1.0;
+    fork
+      begin
+        if (skew_ns < 0.0) #(-skew_ns);
+        ring_rst_n = 1'b0;
+        if (register_first) begin
+          wait (reg_rst_n === 1'b0);
+          wait (reg_rst_n === 1'b1);
+          #5.0;
+        end else begin
+          #(RING_RESET_CYCLES * RING_PERIOD_NS);
+        end
+        ring_rst_n = 1'b1;
+      end
+      begin
+        if (skew_ns > 0.0) #(skew_ns);
+        reg_rst_n = 1'b0;
+        rp_req    = 1'b0;
+        #(REG_RESET_CYCLES * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+    $display("%s: both resets released at %0.3f ns", name, $realtime);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Reset and judge
   // ---------------------------------------------------------------------------
   initial begin
-    int controls, unknown_at_start;
+    int    controls, unknown_at_start;
+    string power_up;
 
+    // +power_up=register_first holds the ring pin until after the register pin rises
+    if (!$value$plusargs("power_up=%s", power_up)) power_up = "ring_first";
     ring_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
 
@@ -165,6 +283,7 @@ module ibis_reset_tb #(
     controls = judged;
     unknown_at_start = first_unknown.size();
     first_unknown.delete();
+    unknown_case.delete();
     $display("%0d of %0d control outputs unknown at the start", unknown_at_start, controls);
 
     // The register reset runs on beside the judged ring cycles.
@@ -178,24 +297,44 @@ module ibis_reset_tb #(
       join_none
     end
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
-    @(negedge ring_clk) ring_rst_n = 1'b1;
-    $display("ring reset released at %0.3f ns after %0d cycles", $realtime, RING_RESET_CYCLES);
-
-    for (int cycle = 0; cycle < JUDGED_CYCLES; cycle++) begin
-      @(negedge ring_clk);
-      judge_outputs(cycle);
+    if (TOP && power_up == "register_first") begin
+      wait (reg_rst_n === 1'b1);
+      #5.0;
     end
+    @(negedge ring_clk) ring_rst_n = 1'b1;
+    $display("ring reset released at %0.3f ns after %0d cycles", $realtime, int'($realtime / RING_PERIOD_NS));
+    @(posedge ring_clk) judging = 1'b1;
+
+    // Reset values after the power-up, then both resets with a write of a
+    // non-reset value held by the port
+    if (TOP) begin
+      wait (reg_rst_n === 1'b1);
+      expect_register(top_addr(OREG_CONTROL), 32'h4, "OP_CONTROL");
+      for (int k = 0; k < STOPS; k++)
+        expect_register(tile_addr(k, TREG_CONTROL), 32'h1, $sformatf("CONTROL of stop %0d", k));
+
+      both_resets("ring first under a write of 0 to OP_CONTROL", top_addr(OREG_CONTROL), 32'h0, 4.0, 1'b0);
+      expect_register(top_addr(OREG_CONTROL), 32'h4, "OP_CONTROL");
+      both_resets("register first under a write of 2 to CONTROL of stop 5", tile_addr(5, TREG_CONTROL), 32'h2, -3.0, 1'b1);
+      expect_register(tile_addr(5, TREG_CONTROL), 32'h1, "CONTROL of stop 5");
+      both_resets("ring first under a write of 2 to CONTROL of stop 2", tile_addr(2, TREG_CONTROL), 32'h2, 8.5, 1'b0);
+      expect_register(tile_addr(2, TREG_CONTROL), 32'h1, "CONTROL of stop 2");
+      expect_register(top_addr(OREG_CONTROL), 32'h4, "OP_CONTROL");
+    end
+    wait (cycle >= JUDGED_CYCLES);
+    judging = 1'b0;
 
     if (unknown_at_start == 0) begin
       $error("RESET FAIL no control output is unknown before reset");
-    end else if (first_unknown.size() == 0) begin
-      $display("RESET PASS %0d control outputs known in all %0d cycles after reset",
-               controls, JUDGED_CYCLES);
+    end else if (first_unknown.size() == 0 && errors == 0) begin
+      $display("RESET PASS %0d control outputs known in all %0d cycles after reset%s",
+               controls, cycle, TOP ? $sformatf(", %0d register reads at their reset values", registers) : "");
     end else begin
       foreach (first_unknown[name]) begin
-        $display("unknown after reset: %s, first in cycle %0d", name, first_unknown[name]);
+        $display("unknown after reset: %s, first in cycle %0d (%s)", name, first_unknown[name], unknown_case[name]);
       end
-      $error("RESET FAIL %0d of %0d control outputs unknown after reset", first_unknown.size(), controls);
+      $error("RESET FAIL %0d of %0d control outputs unknown after reset, %0d register errors",
+             first_unknown.size(), controls, errors);
     end
     $finish;
   end
