@@ -44,7 +44,12 @@ set tile_master [$db findMaster $tile_cell]
 set tile_w [um [$tile_master getWidth]]
 set tile_h [um [$tile_master getHeight]]
 
-set tile_pitch [snap [expr {$tile_w + $channel}] $tile_grid down]
+set tile_pitch [expr {$tile_m7_pitches * $m7_pitch}]
+set gap        [expr {$tile_pitch - $tile_w}]
+if {$gap < $min_channel || $gap > $channel} {
+  error [format "floorplan: a tile %.3f um wide leaves a channel of %.3f um at the pitch of %.3f um, outside %.1f to %.1f um" \
+    $tile_w $gap $tile_pitch $min_channel $channel]
+}
 set tile_x0    [snap $edge_space $tile_grid]
 set spine_top  [expr {$core_margin + [snap $spine_height $row_h]}]
 set tile_y     [expr {$spine_top + $tile_halo}]

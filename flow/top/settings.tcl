@@ -34,6 +34,11 @@ set tile_cell    ibis_tile
 # Tile origins on a common multiple of the site and the M3 and M5 track
 # pitches, so that every copy's pins lie on the top's tracks
 set tile_grid    0.432
+# The tile pitch is 16 M7 pitches, so the top's straps stand at the same
+# place against every tile's middle. The tile's width leaves the channel,
+# which must lie between min_channel and channel.
+set tile_m7_pitches 16
+set min_channel  5.0
 set channel      10.0
 set edge_space   15.0
 set spine_height 80.0
