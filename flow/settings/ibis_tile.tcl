@@ -127,7 +127,7 @@ set routed_setup_margin 5
 
 set eco_rounds        3
 set eco_setup_margin  8
-set eco_hold_margin   3
+set eco_hold_margin   6
 # Registers behind cl_snp_ready and cl_dout_ready with less setup slack than
 # this get their clock through one more buffer.
 set ready_skew_slack  2
