@@ -416,9 +416,10 @@ module ibis_top_tb;
     region = word[RP_REGION_HI:RP_REGION_LO];
     b = bank_of(region);
     i = index_of(region);
+    if (cm_val[k][b][i] == 255) return;   // held until a ring reset
     if (!word[RP_EVICT]) begin
       if (cm_val[k][b][i] == 0) cm_nz[k][b][i] = cycle;
-      if (cm_val[k][b][i] < 255) cm_val[k][b][i]++;
+      cm_val[k][b][i]++;
     end else if (cm_val[k][b][i] == 0) begin
       if (!underflow_ok) fail($sformatf("bench: stop %0d evicts region %h at a zero counter", k, region));
     end else begin
@@ -2653,20 +2654,44 @@ module ibis_top_tb;
     report_pass(1'b0, 31);
     probe_pass(5);
 
-    // saturation at 255 on one counter of each bank
+    // one counter of each bank up to 254 and back to 0
     list_counters(1'b1);
-    report_pass(1'b0, 224);
+    report_pass(1'b0, 222);
     probe_pass(6);
-    report_pass(1'b1, 254);
+    report_pass(1'b1, 253);
     probe_pass(7);
     report_pass(1'b1, 1);
     probe_pass(0);
 
+    // The underflow bit is cleared before the same counters saturate, so
+    // that an eviction at 255 that raised it would be seen. Each counter is
+    // filled and evicted 256 times, once more than 255 needs to reach 0,
+    // and must still deliver.
+    for (int k = 0; k < NS; k++) begin
+      reg_expect(tile_addr(k, TREG_ERROR), 32'h11, $sformatf("ERROR of stop %0d before saturation", k));
+      reg_write(tile_addr(k, TREG_ERROR), 32'h1 << ibis_ref_pkg::ERROR_EVICT_UNDERFLOW);
+    end
+    report_pass(1'b0, 256);
+    probe_pass(1);
+    report_pass(1'b1, 256);
+    probe_pass(2);
+
     for (int k = 0; k < NS; k++) begin
       reg_expect(tile_addr(k, TREG_BOUNCES), 32'h2, $sformatf("BOUNCES of stop %0d", k));
-      reg_expect(tile_addr(k, TREG_ERROR), 32'h11, $sformatf("ERROR of stop %0d", k));
+      reg_expect(tile_addr(k, TREG_ERROR), 32'h10, $sformatf("ERROR of stop %0d", k));
     end
     reg_expect(top_addr(OREG_ERROR), 32'h0, "OP_ERROR");
+
+    // a ring reset clears a saturated counter
+    @(posedge ring_clk);
+    #0.2;
+    ring_reset_begin();
+    repeat (16) @(posedge ring_clk);
+    #0.2;
+    ring_reset_end(1'b0);
+    repeat (WAKE_LIMIT + 4) @(posedge ring_clk);
+    for (int k = 0; k < NS; k++) write_control(k, 32'h0);
+    probe_pass(3);
   endtask
 
   task automatic run_test(input string name);
