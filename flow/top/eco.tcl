@@ -82,9 +82,14 @@ if {$corner eq "SS"} {
   for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+                    -endpoint_path_count 1 -slack_max [expr {max($eco_hold_margin, $eco_tile_hold_margin)}]] {
       set pin [get_property $path endpoint]
       if {[get_property $pin is_port]} continue
+      set margin $eco_hold_margin
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_cell} {
+        set margin $eco_tile_hold_margin
+      }
+      if {[get_property $path slack] >= $margin} continue
       lappend pins [get_full_name $pin]
     }
     if {[llength $pins] == 0} break

@@ -237,6 +237,10 @@ set routed_setup_margin 20
 # Last repair on the kit's extraction of the routed top, which the flat and
 # sign-off timing read as well, one corner a session
 set eco_hold_margin  3
+# Flat timing reads hold at the tiles' input pins about 4 ps below what the
+# tiles' timing views give. These inputs have over 60 ps of setup at SS, so
+# they take delay cells up to a larger margin.
+set eco_tile_hold_margin 7
 set eco_hold_rounds  4
 set eco_hold_cell    BUFx2_ASAP7_75t_L
 set eco_setup_margin 3
