@@ -49,16 +49,14 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3",
-   "+test=filter",
+   "+test=saturate,filter",
    "+test=slow_cluster",
    "+test=bounce",
    "+test=registers",
    "+test=reset",
    "+test=order",
-   "+test=starve",
-   "+test=reservation",
-   "+test=saturate",
-   "+test=hole_wait"
+   "+test=hole_wait,starve",
+   "+test=reservation"
   ]
  },
  "spec": "doc/plan.rst",

@@ -54,15 +54,37 @@ module ibis_tile_tb;
 
   real period_ns;
   int watchdog_cycles;
+
+  function automatic int cycle_limit(input string name);
+    return (name == "filter") ? FILTER_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+  endfunction
+
+  // +test= takes one name or a list separated by commas
+  function automatic void read_test_names(output string names [$]);
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "random";
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
   initial begin
-    watchdog_cycles = $test$plusargs("test=filter") ? FILTER_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    string names [$];
+    int limit;
+    read_test_names(names);
+    limit = 0;
+    foreach (names[i]) limit += cycle_limit(names[i]) + 100;
     period_ns = 0.714;
     if ($value$plusargs("period_ns=%f", period_ns)) begin end
     ring_clk = 1'b0;
     fork
       forever #(period_ns / 2.0) ring_clk = ~ring_clk;
       begin
-        #(period_ns * (watchdog_cycles + 100));
+        #(period_ns * limit);
         $display("BENCH FAIL watchdog: clock stopped or run hung");
         $finish;
       end
@@ -77,7 +99,13 @@ module ibis_tile_tb;
   int max_fails;
   int seed;
   int cyc;
+  int cycle_base;                        // steps of the earlier tests in the list
+
+  // Left at its initial zero, because the sign-off's simulator folded an
+  // explicit clear into the final count as a constant.
+  int total_cycles;
   int fails;
+  int test_fails_from;
   event step_done;
 
   logic [2:0] S;                         // this stop
@@ -1785,6 +1813,7 @@ module ibis_tile_tb;
   always @(negedge ring_clk) begin
     step();
     cyc++;
+    total_cycles++;
     if (cyc >= watchdog_cycles) begin
       $display("BENCH FAIL watchdog at cycle %0d", cyc);
       $finish;
@@ -1909,10 +1938,7 @@ module ibis_tile_tb;
              count[K_RETRIES_MIN], count[K_RETRIES_MAX], own_first_cases, and_cases);
     $display("run %s: cl_din_ready judged in %0d cycles, low in %0d, a data queue full in %0d", test_name,
              port_judged, port_low, port_full);
-    $display("FIGURE cycles %0d", cyc);
-    if (fails == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d failures", fails);
-    $finish;
+    $display("run %s: failures %0d", test_name, fails - test_fails_from);
   endtask
 
   task automatic setup_hot(input int hot_count, input int cold_count, input int fills);
@@ -1995,7 +2021,7 @@ module ibis_tile_tb;
     window_start = first_issue + 600;
     window_end = window_start + VIRUS_WINDOW;
     $display("NOTE virus window from cycle %0d to %0d, %0.3f to %0.3f ns", window_start, window_end,
-             (window_start + 1) * period_ns, (window_end + 1) * period_ns);
+             (cycle_base + window_start + 1) * period_ns, (cycle_base + window_end + 1) * period_ns);
     while (cyc < window_end + 50) begin
       if (pkt_next >= pkt.size() && pkt_pos < 0) reg_post(0, S, 8'(pick(3, 7)), 0);
       tick(1);
@@ -2017,7 +2043,7 @@ module ibis_tile_tb;
   endtask
 
   // Figures and clauses of the virus window. The step of cycle c falls at
-  // c + 1 periods, so the window's times are given from there.
+  // cycle_base + c + 1 periods, so the window's times are given from there.
   task automatic virus_clauses();
     string bus_name [PAYLOAD_BUSES];
     int slots, flips, open_cycles, hits_pks;
@@ -2073,8 +2099,8 @@ module ibis_tile_tb;
       fail($sformatf("virus: window opened %0d cycles after the first issue and %0d after the CONTROL write",
                      window_start - first_issue, window_start - control_write_cycle));
 
-    $display("FIGURE window_start_ns %0.3f", (window_start + 1) * period_ns);
-    $display("FIGURE window_end_ns %0.3f", (window_end + 1) * period_ns);
+    $display("FIGURE window_start_ns %0.3f", (cycle_base + window_start + 1) * period_ns);
+    $display("FIGURE window_end_ns %0.3f", (cycle_base + window_end + 1) * period_ns);
     $display("FIGURE virus_snoop_slots_pm %0d", slots * 1000 / VIRUS_WINDOW);
     $display("FIGURE virus_window_holes %0d", win_holes);
     $display("FIGURE virus_run_holes %0d", count[K_HOLES]);
@@ -2865,11 +2891,13 @@ module ibis_tile_tb;
   // =========================================================================
   // Start
   // =========================================================================
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    debug = $test$plusargs("debug");
-    if (!$value$plusargs("max_fails=%d", max_fails)) max_fails = 20;
+  // Bench state and pins as at time zero, with the ring reset asserted, so
+  // that every test of a list runs as it would alone
+  function automatic void start_test(input string name);
+    test_name = name;
+    test_fails_from = fails;
+    cycle_base = total_cycles;
+    watchdog_cycles = cycle_limit(name);
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(test_name.len());
     for (int i = 0; i < 16; i++) void'(rnd());
 
@@ -2895,7 +2923,6 @@ module ibis_tile_tb;
 
     filter = new();
     cyc = 0;
-    fails = 0;
     serial = 0;
     din_count = 0;
     rpt_count = 0;
@@ -2917,6 +2944,7 @@ module ibis_tile_tb;
     seen_hits = 0; seen_misses = 0; seen_marks = 0; seen_ejects = 0; seen_injects = 0; seen_requests = 0;
     port_judged = 0; port_low = 0; port_full = 0;
     own_first_cases = 0;
+    pkt.delete();
     pkt_next = 0;
     pkt_pos = -1;
     pkt_gap = 0;
@@ -2927,7 +2955,38 @@ module ibis_tile_tb;
     req_held = 0; din_held = 0; rpt_held = 0; rsp_held = 0; rpt_pending = 0; req_pending = 0;
     quiet_settings();
     model_reset();
-    for (int c = 0; c < HISTORY; c++) clear_history(c);
+
+    // Left over from an earlier test in the list
+    hot.delete();
+    cold.delete();
+    sweep_region.delete();
+    hole_log.delete();
+    flit_bounced_at.delete();
+    flit_ejected_at.delete();
+    foreach (bound_from[i]) bound_from[i] = 0;
+    pin_full = 0;
+    pin_route = 0;
+    queue_flits = '{0, 0};
+
+    // History looked back into before cycle 0
+    for (int c = 0; c < HISTORY; c++) begin
+      clear_history(c);
+      for (int d = 0; d < 2; d++) begin
+        h_req_f[d][c] = 'x;
+        injected[d][c] = 0;
+      end
+      h_dout_v[c] = 0;
+      h_snp_f[c] = 'x;
+      h_slot_f[c] = 'x;
+      h_rn_d[c] = 'x;
+      h_rn_pos[c] = 0;
+      h_rn_pkt[c] = 0;
+      port_taken[c] = 0;
+      port_route[c] = 0;
+      port_ready[c] = 0;
+      for (int k = 0; k < K_COUNTERS; k++) count_hist[k][c] = 0;
+    end
+
     reset_start = 0;
     reset_length = (test_name == "reset") ? 4 : 8;
     judge_from = 2;
@@ -2946,11 +3005,12 @@ module ibis_tile_tb;
     cl_rsp = '0; cl_rsp_valid = 0; cl_rpt = '0; cl_rpt_valid = 0;
     cl_snp_ready = 1'b1; cl_dout_ready = 1'b1;
     rn_in_data = '0; rn_in_valid = 0;
+  endfunction
 
-    tick(reset_length + 8);
-    read_all_registers();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":     run_workload();
+      "random":       run_random();
       "filter":       run_filter();
       "slow_cluster": run_slow_cluster();
       "bounce":       run_bounce();
@@ -2961,8 +3021,32 @@ module ibis_tile_tb;
       "reservation":  run_reservation();
       "saturate":     run_saturate();
       "hole_wait":    run_hole_wait();
-      default:        run_random();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A test after the first asserts the reset right after the last step of
+  // the one before, so the tile sees the same edges as in a run of that
+  // test alone.
+  initial begin
+    string names [$];
+    read_test_names(names);
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("max_fails=%d", max_fails)) max_fails = 20;
+    fails = 0;
+
+    foreach (names[i]) begin
+      start_test(names[i]);
+      tick(reset_length + 8);
+      read_all_registers();
+      run_test(names[i]);
+    end
+
+    $display("FIGURE cycles %0d", total_cycles);
+    if (fails == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", fails);
+    $finish;
   end
 
 endmodule
