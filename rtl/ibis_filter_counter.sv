@@ -31,7 +31,7 @@ module ibis_filter_counter (
   // Step. A counter that reaches 255 no longer knows how many lines it
   // covers, so it stays there, evictions included, until a ring reset.
   assign nonzero  = |count;
-  assign at_limit = &count || (evict && !nonzero);
+  assign at_limit = evict ? (!nonzero || &count) : &count;
   assign stepped  = evict ? count - 8'd1 : count + 8'd1;
 
   // The select term stays in the data path, so an open gate never changes
