@@ -14,6 +14,10 @@ if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 set utilization   0.64
 set aspect_ratio  2.5
 set core_margin   1.08
+# The top places the tiles 165.888 um apart (16 of its M7 pitches) with
+# channels of at most 10 um, so a narrower tile is widened to this and
+# given fewer rows.
+set min_die_width 155.888
 set tap_distance  25
 
 # Pin groups on the south edge, west to east. Each name is a scalar port or
@@ -128,6 +132,9 @@ set routed_setup_margin 5
 set eco_rounds        3
 set eco_setup_margin  8
 set eco_hold_margin   6
+# Registers that launch an output port with less setup slack than this
+# take their SLVT twin
+set port_register_slack 6
 # Registers behind cl_snp_ready and cl_dout_ready with less setup slack than
 # this get their clock through one more buffer.
 set ready_skew_slack  2

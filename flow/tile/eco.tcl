@@ -59,6 +59,30 @@ puts "eco: [dict size $late_pins] leaf nets delayed for the ready inputs"
 # worse than the router's own, so these rounds aim further past zero.
 repair_routed $eco_rounds $eco_setup_margin $route_args every $eco_hold_margin
 
+# ----------------------------------------------------------------------------
+# Port registers in SLVT
+# ----------------------------------------------------------------------------
+
+# Repair may not size scan flops, so a register that launches a hop from a
+# late leaf can stay a few ps short of the 200 ps budget. Its SLVT twin has
+# the same footprint and a shorter clock-to-output, and swaps in place.
+extract_for_timing
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set swapped 0
+foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $port_register_slack] {
+  if {![get_property [get_property $path endpoint] is_port]} continue
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} continue
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
+  set name [[$inst getMaster] getName]
+  if {![string match SDFH*_ASAP7_75t_L $name]} continue
+  $inst swapMaster [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+  incr swapped
+}
+puts "eco: $swapped port registers in SLVT"
+
 check_routes $report.drc.rpt
 set drc_count 0
 if {[file exists $report.drc.rpt]} {

@@ -42,6 +42,14 @@ set rows      [expr {int(ceil($core_h / $row_h))}]
 set core_h    [expr {$rows * $row_h}]
 set core_w    [expr {$cell_area / $utilization / $core_h}]
 
+# A tile narrower than the top's pitch allows keeps its area in fewer rows.
+if {$core_w + 2 * $core_margin < $min_die_width} {
+  puts "floorplan: widened from [format %.2f $core_w] um for the top's pitch"
+  set core_w [expr {$min_die_width - 2 * $core_margin}]
+  set rows   [expr {int(ceil($cell_area / $utilization / $core_w / $row_h))}]
+  set core_h [expr {$rows * $row_h}]
+}
+
 # Every pin must fit on the south edge.
 set pin_count [llength [$block getBTerms]]
 set pin_span  [expr {$pin_count * $pin_min_pitch + 2 * ($pin_edge_space + $core_margin)}]
