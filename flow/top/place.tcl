@@ -303,18 +303,21 @@ proc input_net {block bterm master name} {
   return [output_net $block [$buffer findITerm Y] ${name}_net]
 }
 
-# Swap a synchronizer's first stage away from the end of a chain
+# Swap a synchronizer's first stage away from the end of a chain, with the
+# nearest flop before it that is not one
 proc clear_chain_end {order heads} {
   set last [expr {[llength $order] - 1}]
-  while {$last > 0} {
-    set name [string map {\\ {}} [[lindex $order $last] getName]]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set name [string map {\\ {}} [[lindex $order $index] getName]]
     set head 0
     foreach pattern $heads {
       if {[string match $pattern $name]} { set head 1 }
     }
-    if {!$head} { return $order }
-    set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-    incr last -1
+    if {$head} continue
+    if {$index == $last} { return $order }
+    set flop  [lindex $order $index]
+    set order [lreplace $order $index $index [lindex $order $last]]
+    return [lreplace $order $last $last $flop]
   }
   error "scan: a chain holds synchronizer stages only"
 }
