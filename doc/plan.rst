@@ -463,7 +463,8 @@ The outline of 160 x 64 um holds 10,240 um2, which puts the starting
 utilization at 64.4%. It is set again from the first placed cell area. With
 72 counters a bank the flow sizes the core from the synthesized area at 64%,
 and the placed tile is 155.9 x 63.7 um at 67.8% utilization after repair (run
-P3).
+P3). On build T21 it is 155.9 x 63.5 um at 63.9%, widened to the least width
+that the top's pitch allows (section 8.4).
 
 8.2 Tile pins
 -------------
@@ -518,10 +519,11 @@ is to be measured by the tile's global route.
 -------
 
 The tiles stand in one row along the north of the die, all in the same
-orientation, with 10 um channels. The spine lies south of the row. It carries
-the hop bundles, the closing links, the cluster wires that run straight south
-to their pins, the register ring, the clock trunk, the reset pipeline and the
-top's own cells. The die size follows from the tile outline and the spine, as
+orientation, at a pitch of 16 M7 pitches (165.888 um, section 10). The
+channels take what the tile's width leaves, between 5 and 10 um. The spine
+lies south of the row. It carries the hop bundles, the closing links, the
+cluster wires that run straight south to their pins, the register ring, the
+clock trunk, the reset pipeline and the top's own cells. The die size follows from the tile outline and the spine, as
 the following table shows.
 
 ==================================================  ===============
@@ -536,7 +538,10 @@ spine height, with the top's cells and pin access   86 um
 die height, 86 + 64 + 5 um                          155 um
 ==================================================  ===============
 
-The placed top is 1,347.4 x 150.4 um with channels of 9.99 um (run P5).
+The placed top is 1,347.4 x 150.4 um with channels of 9.99 um (run P5), and
+1,347.4 x 150.1 um with channels of 9.99 um on build T21. A tile narrower
+than 155.888 um would leave a channel over 10 um at that pitch, so the tile's
+floorplan widens it to that width and gives it fewer rows.
 
 Near each channel the spine carries two hop bundles (814 wires) and a closing
 half (814 wires). A CW hop runs about 40 um, from the east end of one tile's
