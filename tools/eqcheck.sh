@@ -23,9 +23,10 @@ cpus=${CPUS:-0-7}
 threads=${THREADS:-8}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
-# Liberty of the synthesis
-libs=("$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+# Liberty of the netlists, with the SLVT flops that the tile ECO may use
+libs=("$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
 for vt in LVT SLVT; do
+  libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
   libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
   for group in SIMPLE AO OA; do
     libs+=("$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz")
