@@ -36,8 +36,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH
 # to the scene of the same name.
 proc read_corner_libraries {corner {scene ""}} {
   global lib_dir
-  set files [list $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+  set files {}
   foreach vt {LVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
       lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
