@@ -134,7 +134,7 @@ set eco_setup_margin  8
 set eco_hold_margin   6
 # Registers that launch an output port with less setup slack than this
 # take their SLVT twin
-set port_register_slack 6
+set port_register_slack 12
 # Registers behind cl_snp_ready and cl_dout_ready with less setup slack than
 # this get their clock through one more buffer.
 set ready_skew_slack  2

@@ -52,25 +52,19 @@ detailed_route {*}$route_args
 puts "eco: [dict size $late_pins] leaf nets delayed for the ready inputs"
 
 # ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Sign-off's extraction reads the last paths of the routed tile a few ps
-# worse than the router's own, so these rounds aim further past zero.
-repair_routed $eco_rounds $eco_setup_margin $route_args every $eco_hold_margin
-
-# ----------------------------------------------------------------------------
 # Port registers in SLVT
 # ----------------------------------------------------------------------------
 
 # Repair may not size scan flops, so a register that launches a hop from a
 # late leaf can stay a few ps short of the 200 ps budget. Its SLVT twin has
-# the same footprint and a shorter clock-to-output, and swaps in place.
+# the same footprint and a shorter clock-to-output, and swaps in place
+# ahead of repair, which then mends the hold that the faster register costs
+# on its scan link.
 extract_for_timing
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set swapped 0
-foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 200 \
+foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 5000 \
                 -endpoint_path_count 1 -slack_max $port_register_slack] {
   if {![get_property [get_property $path endpoint] is_port]} continue
   set start [get_property $path startpoint]
@@ -82,6 +76,14 @@ foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 200 
   incr swapped
 }
 puts "eco: $swapped port registers in SLVT"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction reads the last paths of the routed tile a few ps
+# worse than the router's own, so these rounds aim further past zero.
+repair_routed $eco_rounds $eco_setup_margin $route_args every $eco_hold_margin
 
 check_routes $report.drc.rpt
 set drc_count 0
