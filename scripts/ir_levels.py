@@ -214,20 +214,49 @@ def read_pin_middles(top_ir, tiles):
     return middles
 
 
+# A pin middle that falls between the V6 cuts under its M7 strap takes the
+# nearest node of the pin's layer on the same line, within half the strap's
+# width (0.544 um), where the cuts stand.
+MIDDLE_REACH_DBU = 272
+GRID_NODE = re.compile(r"^Node_(\w+?)_(\d+)_(\d+)$")
+
+
+def middle_node(index, pin, lines):
+    """The deck's node for a pin middle, or None."""
+    if pin in index:
+        return pin
+    match = GRID_NODE.match(pin)
+    if not match:
+        return None
+    if not lines:
+        for name in index:
+            found = GRID_NODE.match(name)
+            if found:
+                lines.setdefault((found[1], int(found[3])), []).append(int(found[2]))
+    layer, x, y = match[1], int(match[2]), int(match[3])
+    nearest = min(lines.get((layer, y), []), key=lambda other: abs(other - x), default=None)
+    if nearest is None or abs(nearest - x) > MIDDLE_REACH_DBU:
+        return None
+    return f"Node_{layer}_{nearest}_{y}"
+
+
 def build_network(deck_path, middles, tiles, volts, with_tiles=True):
     """The deck's network, with one more node a tile that draws the tile's
     current over a link to each of its pin middles."""
     index, ends_a, ends_b, conductance, injected, fixed, level = parse_deck(deck_path)
     tile_nodes = {}
     links_a, links_b = [], []
+    lines = {}
     for name in sorted(tiles) if with_tiles else []:
         tile_nodes[name] = len(index)
         index[f"Tile_{name}"] = len(index)
         for pin in middles[name]:
-            if pin not in index:
-                raise InputError(f"{deck_path}: no node {pin} at a pin middle of {name}")
+            node = middle_node(index, pin, lines)
+            if node is None:
+                raise InputError(f"{deck_path}: no node within {MIDDLE_REACH_DBU} dbu of {pin} "
+                                 f"at a pin middle of {name}")
             links_a.append(tile_nodes[name])
-            links_b.append(index[pin])
+            links_b.append(index[node])
     size = len(index)
     ends_a = np.concatenate([ends_a, links_a]).astype(np.int64)
     ends_b = np.concatenate([ends_b, links_b]).astype(np.int64)
