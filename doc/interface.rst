@@ -486,7 +486,8 @@ Every ``cl_*_ready`` output is registered, so it falls at the first clock edge
 after the tile's ``ring_rst_n`` falls and stays low until the reset ends.
 ``rp_ack`` stays low while either domain is in reset. After the top's
 ``ring_rst_n`` pin falls, the ring domain's state reaches ``reg_clk`` through
-two synchronizers, so ``rp_ack`` can fall up to 3 ``reg_clk`` cycles later.
+two synchronizers, so ``rp_ack`` can still rise, with the transfer's own
+result, or fall up to 3 ``reg_clk`` cycles later.
 
 A ring reset alone drops every request, snoop, completion and data flit in
 flight, empties every queue and the response table, clears the filter counters
