@@ -74,6 +74,26 @@ These items are open in release 1.2.
   around the spine's via stacks.
 - Sign-off's DRC deck ran on sampled windows of each die.
 
+1.5 Faults found after the release
+----------------------------------
+
+Directed tests at the top's ports found four faults in the RTL of release
+1.2, and each has a test in the benches that fails on it. Main mends them
+from commit ``78a2bdc`` on, and flat timing there fails on negative slack
+(*ibis-rs run register*, record of the RTL repairs and build T21).
+
+- A filter counter at 255 steps down on an eviction, so a cluster whose
+  lines in one counter's regions pass 255 stops getting snoops that it
+  needs, and ``ERROR.evict_underflow`` can be set although fills and
+  evictions balance. This loses snoops.
+- A register transfer acknowledged just after the ring reset pin falls can
+  return ``rp_rdata`` 0 with ``rp_err`` 0.
+- With both resets at their minimum lengths the register master can carry
+  out the register port's request from before the resets, and from an
+  unknown start the netlist leaves control outputs unknown after reset.
+- A completion's hole wait counts from its entry into the completion
+  buffer rather than from the cycle it becomes the head.
+
 2 Release 1.1
 =============
 
