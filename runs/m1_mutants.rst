@@ -230,3 +230,36 @@ The top bench judges no cycle in which ready must be low, and in the
 workload, bounce and hog runs it never decides the pin register's clause.
 The request port's ``cl_req_ready`` is built in the same way as
 ``cl_din_ready``, and the interface gives no rule for it yet.
+
+7 Draws on the mended RTL
+=========================
+
+The whole runs of build T21 drew their mutants from the mended RTL of
+commit ``fb5eb1c`` (runs G45 and G46). Run M9 drew at the top from commit
+``9ef6ae1``, whose counter held the same function in another form.
+
+=====  =========  ==========  ========  ====================================
+Run    Level      All         Control   Survivors
+=====  =========  ==========  ========  ====================================
+G45    ibis_tile  30 of 30    19 of 20  107
+M9     ibis_top   29 of 30    19 of 20  7, 100
+G46    ibis_top   29 of 30    18 of 20  7, 101, 103
+=====  =========  ==========  ========  ====================================
+
+Mutant 107 of the tile is the one of section 5. Mutants 100 (M9) and 101
+(G46) of the top are the mutant 99 of section 5 under new numbers: the done
+bit dropped from ``rx_error``.
+
+Mutant 7 of the top cannot change an output. It sets the wait count of an
+entry of a data injection queue to all ones instead of 0 in reset. An entry's
+count is read only while the entry is the head of a queue that is not empty,
+and an entry becomes the head only after a push, which clears its count. The
+changed reset value therefore never reaches ``head_old``.
+
+Mutant 103 of the top can change an output and is open. It holds
+``&count`` at 0 in the limit of one filter counter (counter 56 of bank 2 in
+``u_tile_4``), so that counter wraps from 255 to 0 on a fill and steps down
+from 255 on an eviction. The top bench's sweep saturates one counter of each
+bank at one stop, and no top run caught the change. Saturating every counter
+of every bank takes about 74,000 cycles of reports at each stop, about 40 s
+of the top bench, so the test for it is not written yet.
