@@ -69,16 +69,16 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=random +seed=1",
+   "+test=random,saturate_bank3 +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3",
-   "+test=collide",
+   "+test=collide,saturate_bank0",
    "+test=registers",
    "+test=ring_reset,ring_reset_sweep",
    "+test=reg_reset",
    "+test=both_reset,both_reset_sweep",
-   "+test=bounce",
-   "+test=hog",
+   "+test=bounce,saturate_bank1",
+   "+test=hog,saturate_bank2",
    "+test=sweep"
   ]
  },

@@ -2694,6 +2694,71 @@ module ibis_top_tb;
     probe_pass(3);
   endtask
 
+  // Bench model check before the probes
+  function automatic void expect_saturated(input string when);
+    int short;
+    short = 0;
+    for (int n = 0; n < rs_len; n++)
+      for (int k = 0; k < NS; k++)
+        if (cm_val[k][bank_of(rs_list[n])][index_of(rs_list[n])] != 255) short++;
+    if (short != 0) fail($sformatf("bench: %0d counters not at 255 %s", short, when));
+  endfunction
+
+  // Every counter of the given banks at every stop is filled 256 times, once
+  // more than 255 needs, and then evicted 255 times, enough to bring a
+  // counter that left 255 back to 0. A counter that wraps on a fill or steps
+  // down on an eviction then reads 0 at the probes. Two probe passes follow
+  // each phase, so every counter is judged at all eight stops. The filter
+  // hash does not depend on the stop, so one probe judges the same counter at
+  // seven. A bank takes about 38,000 cycles, so the banks can be run apart.
+  task automatic test_saturate(input int first_bank, input int last_bank);
+    int kept;
+    watchdog = cycle + (last_bank - first_bank + 1) * FILTER_COUNTERS * 2 * 256 + 20000;
+    traffic_on = 0;
+    set_idle_policy();
+
+    // counters of the chosen banks
+    list_counters(1'b0);
+    kept = 0;
+    for (int n = 0; n < rs_len; n++)
+      if (bank_of(rs_list[n]) >= first_bank && bank_of(rs_list[n]) <= last_bank) begin
+        rs_list[kept] = rs_list[n];
+        kept++;
+      end
+    rs_len = kept;
+
+    // counters cleared
+    @(posedge ring_clk);
+    #0.2;
+    ring_reset_begin();
+    repeat (16) @(posedge ring_clk);
+    #0.2;
+    ring_reset_end(1'b0);
+    repeat (WAKE_LIMIT + 4) @(posedge ring_clk);
+
+    // fills while forward_all is cleared
+    fork
+      for (int k = 0; k < NS; k++) begin
+        write_control(k, 32'h0);
+        reg_write(tile_addr(k, TREG_ERROR), ibis_ref_pkg::ERROR_MASK);
+      end
+      report_pass(1'b0, 256);
+    join
+    expect_saturated("after the fills");
+    probe_pass(0);
+    probe_pass(1);
+
+    // evictions
+    report_pass(1'b1, 255);
+    expect_saturated("after the evictions");
+    probe_pass(2);
+    probe_pass(3);
+
+    // An eviction that found 0 would have set evict_underflow
+    for (int k = 0; k < NS; k++)
+      reg_expect(tile_addr(k, TREG_ERROR), 32'h0, $sformatf("ERROR of stop %0d after saturation", k));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":         test_workload();
@@ -2708,6 +2773,11 @@ module ibis_top_tb;
       "bounce":           test_bounce();
       "hog":              test_hog();
       "sweep":            test_sweep();
+      "saturate":         test_saturate(0, FILTER_BANKS - 1);
+      "saturate_bank0":   test_saturate(0, 0);
+      "saturate_bank1":   test_saturate(1, 1);
+      "saturate_bank2":   test_saturate(2, 2);
+      "saturate_bank3":   test_saturate(3, 3);
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
