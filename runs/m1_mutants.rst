@@ -256,10 +256,17 @@ count is read only while the entry is the head of a queue that is not empty,
 and an entry becomes the head only after a push, which clears its count. The
 changed reset value therefore never reaches ``head_old``.
 
-Mutant 103 of the top can change an output and is open. It holds
+Mutant 103 of the top can change an output. It holds
 ``&count`` at 0 in the limit of one filter counter (counter 56 of bank 2 in
 ``u_tile_4``), so that counter wraps from 255 to 0 on a fill and steps down
 from 255 on an eviction. The top bench's sweep saturates one counter of each
 bank at one stop, and no top run caught the change. Saturating every counter
 of every bank takes about 74,000 cycles of reports at each stop, about 40 s
-of the top bench, so the test for it is not written yet.
+of the top bench in one run, so the top bench now does it a bank at a time:
+the runs ``saturate_bank0`` to ``saturate_bank3`` fill every counter of one
+bank 256 times at all eight stops at once, evict each 255 times, and probe
+every counter after each phase, each in the list of an existing entry
+(``collide``, ``bounce``, ``hog`` and the first ``random``). With the change
+of mutant 103 made by hand at that one counter, ``hog,saturate_bank2`` ends
+in BENCH FAIL with 5 errors under Poppy, and it passes on the RTL in 14.2 s.
+Sign-off's mutant check has not run again since.

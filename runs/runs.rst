@@ -51,6 +51,8 @@ T17    6edc911   top, ECO a corner a session    finish      +1.2      0         
 R8     cb44443   tile, M5 2.7 um, bus M6 5.4    finish      +2.4      0         +4.1        2      0            6,884, 47,987 cells
 T18    cb44443   top on R8, M7 pairs at 2.592   finish      +8.2      0         +4.1        2      0            10,465, 78,337 cells
 T19    028bc8e   T18's scripts, clean clones    finish      +8.2      0         +4.1        2      0            10,465, 78,337 cells
+T20    53eed5c   mended RTL, tile 157.6 um      finish      +7.8      0         +3.1        0      0            10,726, 89,852 cells
+T21    4f74133   counter rewritten, SLVT ports  finish      +15.6     0         +3.4        0      0            11,153, 89,654 cells
 =====  ========  =============================  ==========  ========  ========  ==========  =====  ===========  ==========================
 
 The overflow of P5 is a trial global route at the kit's layer derating, run
@@ -69,7 +71,9 @@ spine's and the tiles' straps end to end, which the router counted as 524
 shapes that are not rectangles. From T15 on the slack is that of the kit's
 extraction, and T17 is the build of the CI run of its commit. T19 is the
 rebuild of T18's scripts from nothing in two clean clones of its commit,
-whose layouts have equal checksums; its tile reads as R8.
+whose layouts have equal checksums; its tile reads as R8. T20 and T21 lay
+out the mended RTL; their tiles read setup -2.8 ps (listed while it stood)
+and +0.2 ps, hold +4.7 ps and +6.5 ps, and their rows give the top.
 
 The function runs are given in the following table.
 
@@ -298,6 +302,30 @@ I19    d10b992   the top's drop analysis at G38's and G37's       VDD 9.444 mV, 
                  power, on T19, make top-ir-agreement             -4.0% of G38's ir figures; self-test fails
 H4     028bc8e   make handoff on T19, release 1.2                 67 files, tree clean; both verdicts SIGNOFF
                                                                   PASS (tile G37, top G38)
+B2     78a2bdc   new tests on the RTL of 2cbeab3 and of 78a2bdc   each fails on 2cbeab3 and passes on 78a2bdc:
+                 (saturate, hole_wait, ring_reset_sweep,          12, 4, 25 and 11 failures, top sweep 36
+                 both_reset_sweep, sweep, the reset bench)
+M9     9ef6ae1   sign-off function checks, top, mended RTL        mutants 29 of 30, 19 of 20; bench 16 of 16
+G39    c1bac14   sign-off slack check, tile of T20                setup +4.2 ps, hold +4.5 ps (+1.7 and +3.7
+                                                                  ps with the ECO's hold margin at 3 ps)
+F10    c1bac14   flat timing, T20 with the top's old ECO margin   hold -0.8 ps at FF in every mode; the step
+                                                                  fails
+F11    53eed5c   flat timing on T20                               setup +4.6 ps, hold +3.1 ps in every mode
+I20    53eed5c   levels check on T20                              worst clock cell 1.51%, worst cell 1.72%,
+                                                                  tile 0.50%, top at the tiles' pins 1.33%
+F12    4f74133   flat timing on T21                               setup +11.9 ps in func and capture, +287.1
+                                                                  ps in shift, hold +3.4 ps in every mode
+B3     941ad0e   sign-off design and bench checks, top, with the  both pass: 12 runs, 63 s in all
+                 saturate runs
+P10    4f74133   virus activity on the netlists of T21, power at  tile 55.86 mW (69.82 mW at 1.25 times), top
+                 TT over the steady window                        618.50 mW with the tiles (773.13 mW)
+I21    1f0cdcd   levels check on T21                              worst clock cell 1.49%, worst cell 1.76%,
+                                                                  tile 0.47%, top at the tiles' pins 1.37%
+G45    4f74133   whole sign-off run, tile T21                     SIGNOFF PASS, 28 checks: setup +0.015 ps at
+                                                                  SS, hold +8.4 ps at FF, 55.02 mW, static
+                                                                  drop 0.447%, die 9,891.7 um2
+G46    4f74133   whole sign-off run, top T21, after G45, stopped  19 checks passed, none failed, no verdict;
+                 when this stop landed                            slack: setup +15.5 ps at SS, hold +3.4 ps at FF
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -318,3 +346,5 @@ H4     028bc8e   make handoff on T19, release 1.2                 67 files, tree
 - `Release sign-off of build T18 <r9_release.rst>`_ (G29 to G35, P8, H3)
 - `Build T19, make signoff and release 1.2 <r10_rebuild.rst>`_ (T19, P9, F9, I17, G37, G38, I18, I19,
   H4)
+- `RTL repairs, the flat timing gate and build T21 <r11_repairs.rst>`_ (B2, M9, T20, T21, G39, F10
+  to F12, I20, I21, P10, G45, G46)

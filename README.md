@@ -19,97 +19,110 @@ models in [doc/model.rst](doc/model.rst) and the integration notes in
 
 ## Status
 
-The RTL is **frozen** at commit `ab636dc`.
+The RTL is **frozen** at commit `fb5eb1c`. It mends four faults of the RTL
+of release 1.2 (`ab636dc`): a filter counter at 255 now stays
+there on evictions, the completion buffer's hole wait counts from the cycle
+a completion becomes the head, and the register master keeps its response
+through a ring reset and starts no transfer for 64 `ring_clk` cycles after
+one, so a response is never taken under a stale acknowledge and a register
+reset that falls with the ring reset clears the port's request first. Each
+fault has a test in the benches that fails on the old RTL, and flat timing
+now fails on negative slack (record
+[runs/r11_repairs.rst](runs/r11_repairs.rst)).
 
-**Release 1.2** is commit `028bc8e`, on build T19, which a clean clone of
-that commit built from nothing and which reads as build T18 of release 1.1
-in every figure. `make signoff` ran there end to end: the tile's run G37
-ends in SIGNOFF PASS with 28 checks (setup +5.6 ps at SS, hold +5.7 ps at
-FF, static drop 0.493% at 54.5 mW over the virus window), and the top's run
-G38 ends in SIGNOFF PASS with 30 checks (setup +20.3 ps at SS, hold +4.1 ps
-at FF in every mode, static drop 1.297% on VDD and 1.570% on VSS at 615.9
-mW, drc on 432 of 2,160 windows, routing, levels). Both count sign-off's power over the steady virus window.
-The hand-off H4 was made at `028bc8e` from the same build. Its notes are
-[doc/release_notes.rst](doc/release_notes.rst), its hand-off notes
-[doc/handoff.rst](doc/handoff.rst) and its record
-[runs/r10_rebuild.rst](runs/r10_rebuild.rst). A CI dry run of the same
-commit on a clean clone passed all 34 steps in 76 minutes.
+Build T21 (commit `4f74133`) lays the mended RTL out at both levels.
+The tile's whole run G45 ends in **SIGNOFF PASS** with 28 checks (setup
++0.015 ps at SS, hold +8.4 ps at FF, 55.0 mW over the virus window, static
+drop 0.447%, die 9,891.7 um2). The top's whole run G46 had passed
+19 checks when this stop landed, among them slack (setup +15.5 ps at
+SS in func and capture, +287.3 ps in shift, hold +3.4 ps at FF in every
+mode), drc, lvs, crossings and mutants; power, macros, exceptions, clocks,
+constrained, sdc, ir, routing, levels, goals and record had not reported,
+so the top has **no verdict** on T21 and the mended RTL is not signed off at both
+levels. The top's whole run needs about four hours here. Flat timing on
+T21 passes its new gate (setup +11.9 ps, hold +3.4 ps, run F12), and the
+levels check passes at the virus window's power (run I21). A CI dry run of
+commit `4f74133` on a clean clone rebuilt T21 with equal layout checksums
+and passed 33 of 35 steps; the two steps of the levels check failed there
+on the node lookup that commit `1f0cdcd` mends, and both pass on that
+clone at commit `aa662cc`.
 
-The release **meets the virus IR requirement**. The project's levels check
-takes both levels at the virus window's power (55.3 mW a tile) and adds
-each tile's own drop to the top's at that instance's pins (run I17). At 1.25
-times virus power the worst cell reads 2.37% against 3% (`u_tile_5`, VDD)
-and the worst clock cell 1.99% against 2% (`u_tile_5` and `u_tile_6`, VDD);
-per rail, VDD 2.37% and 1.99%, VSS 2.24% and 1.91% (`u_tile_4`). Timing is
-closed at both levels and flat (setup +4.3 ps, hold +1.8 ps, run F9).
-
-Release 1.1 (commit `a18070b`, build T18) was signed off at both levels
-with the release bars applied (runs G29 and G31), with sign-off's power
-averaged over the whole workload run. Release 1.0 (commit `2e3f60c`, build
-T17) was signed off at both levels and misses the virus IR requirement:
-`u_tile_5` reads 3.05% at 1.25 times on VDD (run I11). Their notes stay in
-the release notes.
+**Release 1.2** stays the last release: commit `028bc8e`, build T19, with
+SIGNOFF PASS at both levels (runs G37 and G38), its notes in
+[doc/release_notes.rst](doc/release_notes.rst), its hand-off notes in
+[doc/handoff.rst](doc/handoff.rst) and its record in
+[runs/r10_rebuild.rst](runs/r10_rebuild.rst). It carries the four faults
+above. Release 1.1 (commit `a18070b`, build T18) and release 1.0 (commit
+`2e3f60c`, build T17) are described in the release notes.
 
 What stays open, here and in the release notes:
 
-- The top's part of the drop at the tiles' pins reads 1.32% at the virus
-  window's power, over the plan's 1.1% target (within the top's 1.6%), and
-  is listed in [signoff/pending](signoff/pending). Most of it is the M8
-  current from each tile's middle to the bump columns, since the tile pitch
-  is not on the 40 um bump grid. A trial at placement with the pitch on the
-  grid read 0.96% with the tiles' current alone (run I18), but the
-  requirements fix the tile row off the bump pitch, so the layout keeps it.
-- The worst clock cell lies 0.07 mV within its limit at virus power.
-- The project's top analysis, given the same currents as sign-off, reads
-  +4.0% on VDD and -4.0% on VSS against sign-off's ir figures (run I19,
-  `make top-ir-agreement`), within 5%; at single tiles where the drop is
-  small it reads up to 19% higher.
-- `signoff run --release` was not run on release 1.2, since
-  `signoff/pending` holds the grid target's row.
-- The top's whole sign-off run takes about four hours on this machine, most
-  of it in the constraint audits of its sdc, constrained and exceptions
-  checks.
-- One mutant survives at each level, and neither can change an output
-  (runs M7 and M8, [runs/m1_mutants.rst](runs/m1_mutants.rst)).
-- The leaves of the top's tree spread over 24 ps at SS, and the trunk still
-  steps around the spine's via stacks.
+- The top's drop at the tiles' pins reads 1.37% at the virus window's
+  power on T21, over the plan's 1.1% target (within the top's 1.6%), and is
+  listed in [signoff/pending](signoff/pending). Most of it is the M8 current
+  from each tile's middle to the bump columns, since the tile pitch is not
+  on the 40 um bump grid, and the requirements fix the tile row off the bump
+  pitch (trial I18 read 0.96% with the pitch on the grid).
+- The tile's setup margin at sign-off is nil (+0.015 ps at SS, run G45).
+- The worst clock cell lies 0.74 mV within its limit at virus power (I21).
+- Mutant 103 of the top survived G46's draw: it breaks the stay at 255 of
+  one filter counter in `u_tile_4`, which the sweep run did not reach. The
+  top bench now saturates every counter of every bank at every stop (runs
+  `saturate_bank0` to `saturate_bank3`, each in the list of an existing
+  run), and the run with bank 2 fails on that change made in a copy of the
+  RTL; sign-off's mutant check has not run again.
+  The other survivors (tile 107, top 7 and 101) cannot change an output
+  ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- The tile's scan stitching still carries the loop that stopped the top's
+  placement on T21 when a synchronizer's first stage ended a chain; the
+  tile has not met that case.
+- The levels check links a tile's current to the nearest grid node within
+  272 dbu of a pin middle that falls between V6 cuts, as on T21.
+- `make top-ir-agreement` has not run on T21, and the top's leaf spread was
+  last measured on T19 (24 ps at SS).
+- The top counts 89,654 cells against 78,337 on T19, most of them buffers
+  that placement adds on the cluster wires.
+- Sign-off's DRC deck runs on sampled windows of each die.
 
 Earlier rows of the run register name commits marked * that were never
 merged to main; their content is on main from commit `1aaf35f` on. Each run
 is listed in [runs/runs.rst](runs/runs.rst).
 
-The targets and the measured results of release 1.2 (build T19) are given
-in the following table.
+The targets and the measured results of build T21 (commit `4f74133`, the
+mended RTL) are given in the following table. Release 1.2's figures stand
+in the release notes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +5.6 ps at sign-off in func and capture; the flow's per-mode reports read +2.4 ps | G37, T19 |
-| Hold at FF, tile | closed | +5.7 ps at sign-off in every mode; +4.1 ps by the flow | G37, T19 |
-| Setup at SS, top | 714 ps | +20.3 ps at sign-off in func and capture, +193.4 ps in shift; +8.2 ps by the flow | G38, T19 |
-| Hold at FF, top | closed | +4.1 ps at sign-off in every mode; +4.1 ps by the flow | G38, T19 |
-| Clock balance | levels within 10 ps at SS and FF | 5.6 ps at SS and 4.8 ps at FF on the kit's extraction, 487 ps deep at SS; the leaves spread over 24 ps | T19 |
-| Flat timing | 714 ps, both levels at once | setup +4.3 ps in func and capture, +193.1 ps in shift; hold +1.8 ps in every mode | F9 |
-| Tile size | about 39,000 cells | 38,505 synthesized, 47,988 placed | G37 |
-| Top's own size | about 28,000 cells | 32,656 synthesized, 78,337 placed with buffers and taps | G30, T19 |
-| SLVT share | at most 32% at each level | tile 8.9%, top 16.1% | T19 |
-| Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 156.2 x 64.0 um (9,996.6 um2), 72.6% after routing | G37 |
-| Die | tiles in a row, channels at most 10 um | 1,347.7 x 150.7 um, 9.67 um channels | G30, T11 |
-| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels | G37, G38 |
-| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G37, G38 |
-| Virus power | every slot full, alternating data | tile 55.3 mW over its virus window at TT, top 610.7 mW with the tiles; sign-off over the same window reads 54.5 mW a tile and 615.9 mW | P9, G37, G38 |
-| Static IR, tile | 0.8% | 0.493% on VDD, 0.490% on VSS at sign-off with power over the virus window | G37 |
-| Static IR, top | 1.6% (grid target 1.1%) | 1.297% on VDD and 1.570% on VSS at sign-off with power over the virus window; 1.32% at the tiles' pins by the project's script, which reads within 4.0% of sign-off at the same currents | G38, I17, I19 |
-| IR at clock cells | 1.6% for both levels (2% at 1.25 times) | 1.59% (11.13 mV against 11.20 mV), 1.99% at 1.25 times; tile's own 0.44% | I17 |
-| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.89% at `u_tile_5` VDD, 2.37% at 1.25 times | I17 |
-| Equivalence | routed netlist equal to RTL | proved at both levels | G37, G38 |
-| Router violations | none | 0 at both levels; sign-off's routing check passes at both levels | T19, G37, G38 |
-| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | T19 |
-| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G37, G38 |
+| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +0.0 ps (0.015 ps) at sign-off in func and capture; the flow's per-mode reports read +0.2 ps | G45, T21 |
+| Hold at FF, tile | closed | +8.4 ps at sign-off in every mode; +6.5 ps by the flow | G45, T21 |
+| Setup at SS, top | 714 ps | +15.5 ps at sign-off's slack check in func and capture, +287.3 ps in shift; +15.6 ps by the flow | G46, T21 |
+| Hold at FF, top | closed | +3.4 ps at sign-off's slack check in every mode; +3.4 ps by the flow | G46, T21 |
+| Clock balance | levels within 10 ps at SS and FF | 2.4 ps at SS and 2.7 ps at FF on the kit's extraction, 495 ps deep at SS | T21 |
+| Flat timing | 714 ps, both levels at once, negative slack fails | setup +11.9 ps in func and capture, +287.1 ps in shift; hold +3.4 ps in every mode | F12 |
+| Tile size | about 39,000 cells | 37,930 synthesized, 48,357 placed | T21 |
+| Top's own size | about 28,000 cells | 32,672 synthesized, 89,654 placed with buffers and taps | T21 |
+| SLVT share | at most 32% at each level | tile 10.3%, top 15.2% | T21 |
+| Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 155.9 x 63.5 um (9,891.7 um2), widened to the top's pitch; 73.1% after routing | T21 |
+| Die | tiles in a row, channels at most 10 um | 1,347.4 x 150.1 um, 9.99 um channels at 16 M7 pitches | T21 |
+| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels; one hole request in the top's virus run, none in its steady window | G45, G46 |
+| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G45, G46 |
+| Virus power | every slot full, alternating data | tile 55.9 mW over its virus window at TT, top 618.5 mW with the tiles; sign-off over the same window reads 55.0 mW a tile | P10, G45 |
+| Static IR, tile | 0.8% | 0.447% at sign-off with power over the virus window (3.13 mV) | G45 |
+| Static IR, top | 1.6% (grid target 1.1%) | 1.37% at the tiles' pins by the project's script; sign-off's ir check had not reported on T21 | I21, G46 |
+| IR at clock cells | 1.6% for both levels (2% at 1.25 times) | 1.49% (10.46 mV against 11.20 mV, `u_tile_5` VDD), 1.87% at 1.25 times; tile's own 0.47% | I21 |
+| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.76% at `u_tile_5` VDD, 2.20% at 1.25 times | I21 |
+| Equivalence | routed netlist equal to RTL | proved at both levels | G45, G46 |
+| Router violations | none | 0 at both levels | T21 |
+| Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | V7 |
+| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G45, G46 |
 
-[signoff/pending](signoff/pending) was empty at release 1.1. From commit
-`028bc8e` (release 1.2) on it lists one row of the project's own,
-`ibis_top_levels_grid`: the plan's 1.1% grid target, missed at 1.32% after
-three grid changes (runs I12 to I14, I16, I17), with the trial I18.
+[signoff/pending](signoff/pending) lists one row of the project's own,
+`ibis_top_levels_grid`: the plan's 1.1% grid target, missed at 1.37% on
+T21 (run I21) and at 1.32% on T19 after three grid changes (runs I12 to I14,
+I16, I17), with the trial I18, whose patch
+[runs/i18_bump_pitch.patch](runs/i18_bump_pitch.patch) applies to commit
+`028bc8e` and stays outside the build and CI.
 
 
 ## Building
