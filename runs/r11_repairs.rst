@@ -154,7 +154,8 @@ The top counts about 11,000 more cells than T19 (78,337), most of them
 buffers that placement adds on the cluster wires, for 11,153 um2 of cell
 area against 10,465 um2.
 
-The layouts' SHA-256 sums begin ``ce206a90ae8a560d`` (tile DEF),
+The flow's pictures of T21 are ``t21_ibis_top_finish.png`` and
+``t21_ibis_tile_finish.png``. The layouts' SHA-256 sums begin ``ce206a90ae8a560d`` (tile DEF),
 ``ff59a54f44c49f0f`` (top DEF), ``01b99e8f952a914f`` (tile GDS) and
 ``8efc013595568049`` (top GDS).
 

@@ -8,7 +8,7 @@ and the queues of one stop. It is hardened once and placed eight times in
 `ibis_top`, which adds the ordering point, the two closing links and the
 register port. There are no macros.
 
-![ibis_top routed, build T18 (the same picture as build T19 of release 1.2): eight tiles in a row above the spine](runs/t18_ibis_top_finish.png)
+![ibis_top routed, build T21 (the mended RTL): eight tiles in a row above the spine](runs/t21_ibis_top_finish.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst) and its ports,
 formats and registers in [doc/interface.rst](doc/interface.rst). The plan's
