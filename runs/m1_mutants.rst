@@ -269,4 +269,7 @@ every counter after each phase, each in the list of an existing entry
 (``collide``, ``bounce``, ``hog`` and the first ``random``). With the change
 of mutant 103 made by hand at that one counter, ``hog,saturate_bank2`` ends
 in BENCH FAIL with 5 errors under Poppy, and it passes on the RTL in 14.2 s.
-Sign-off's mutant check has not run again since.
+Sign-off's mutant check at the top run again with these runs (M10, commit
+``941ad0e``, 872 s) catches mutant 103 in ``hog,saturate_bank2`` and scores
+29 of 30 and 19 of 20; mutants 7 and 101 survive, which cannot change an
+output.

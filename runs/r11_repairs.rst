@@ -230,7 +230,8 @@ passed, and two tile runs on trial tiles. None of them is counted.
   ``saturate_bank3``), which fails on that change made in a copy of the
   RTL (*Benches and mutants*, section 7). With them sign-off's design and
   bench checks pass (run B3: 12 runs, 63 s in all), and sign-off's mutant
-  check, started again with them, had not ended when this stop landed.
+  check run again with them (M10, 872 s) catches mutant 103 in
+  ``hog,saturate_bank2``: 29 of 30 and 19 of 20, survivors 7 and 101.
 - The tile's setup margin at sign-off is nil (+0.015 ps).
 - The tile's scan stitching has the chain-end loop that stopped the top on
   T21, and has not met the case.

@@ -317,6 +317,8 @@ F12    4f74133   flat timing on T21                               setup +11.9 ps
                                                                   ps in shift, hold +3.4 ps in every mode
 B3     941ad0e   sign-off design and bench checks, top, with the  both pass: 12 runs, 63 s in all
                  saturate runs
+M10    941ad0e   sign-off mutant check, top, with the saturate    mutants 29 of 30, 19 of 20; mutant 103 caught
+                 runs                                             by hog,saturate_bank2; 872 s
 P10    4f74133   virus activity on the netlists of T21, power at  tile 55.86 mW (69.82 mW at 1.25 times), top
                  TT over the steady window                        618.50 mW with the tiles (773.13 mW)
 I21    1f0cdcd   levels check on T21                              worst clock cell 1.49%, worst cell 1.76%,

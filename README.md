@@ -69,8 +69,8 @@ What stays open, here and in the release notes:
   one filter counter in `u_tile_4`, which the sweep run did not reach. The
   top bench now saturates every counter of every bank at every stop (runs
   `saturate_bank0` to `saturate_bank3`, each in the list of an existing
-  run), and the run with bank 2 fails on that change made in a copy of the
-  RTL; sign-off's mutant check has not run again.
+  run). Sign-off's mutant check, run again with them (M10), catches
+  mutant 103 in `hog,saturate_bank2` and scores 29 of 30 and 19 of 20.
   The other survivors (tile 107, top 7 and 101) cannot change an output
   ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - The tile's scan stitching still carries the loop that stopped the top's
