@@ -35,23 +35,23 @@ ibis_top,bench_data_rate_pm,1000
 ibis_top,bench_snoop_rate_pm,1000
 ibis_top,bench_virus_cl_din_pm,1000
 ibis_top,bench_virus_cl_dout_pm,1000
-ibis_top,bench_virus_cl_req_pm,1000
+ibis_top,bench_virus_cl_req_pm,1001
 ibis_top,bench_virus_cl_rpt_pm,1000
-ibis_top,bench_virus_cl_rsp_pm,851
+ibis_top,bench_virus_cl_rsp_pm,859
 ibis_top,bench_virus_cl_snp_pm,1000
 ibis_top,bench_virus_counter_hits_per_1000_snoops,7000
 ibis_top,bench_virus_data_slots_ccw_pm,1000
 ibis_top,bench_virus_data_slots_cw_pm,1000
 ibis_top,bench_virus_data_toggle_pm,1000
 ibis_top,bench_virus_gates_open_pm,1000
-ibis_top,bench_virus_run_holes,9
+ibis_top,bench_virus_run_holes,1
 ibis_top,bench_virus_snoop_slots_pm,1000
 ibis_top,bench_virus_window_holes,0
-ibis_top,bench_window_end_ns,2943.11
-ibis_top,bench_window_start_ns,1515.11
-ibis_top,cell_area_um2,10471
-ibis_top,core_area_um2,107724
-ibis_top,die_area_um2,203041
+ibis_top,bench_window_end_ns,2953.1
+ibis_top,bench_window_start_ns,1525.1
+ibis_top,cell_area_um2,11158.8
+ibis_top,core_area_um2,107698
+ibis_top,die_area_um2,202265
 ibis_top,excepted_endpoints,718
 ibis_top,exceptions,14
 ibis_top,hold_slack_ns,0.004493
@@ -59,6 +59,6 @@ ibis_top,max_delays_ns,0.714
 ibis_top,period_ns,0.714
 ibis_top,power_mw,615.946
 ibis_top,setup_slack_ns,0.019928
-ibis_top,synth_cells,32656
+ibis_top,synth_cells,32664
 ibis_top,timed_endpoints,108047
-ibis_top,wire_length_um,2.64992e+06
+ibis_top,wire_length_um,2.63393e+06
