@@ -328,6 +328,21 @@ G45    4f74133   whole sign-off run, tile T21                     SIGNOFF PASS, 
                                                                   drop 0.447%, die 9,891.7 um2
 G46    4f74133   whole sign-off run, top T21, after G45, stopped  19 checks passed, none failed, no verdict;
                  when this stop landed                            slack: setup +15.5 ps at SS, hold +3.4 ps at FF
+G47    d910209   whole sign-off run, top T21, -j 8; ended by the  no check failed up to lvs (1,762 s); no
+                 machine's out-of-memory killer beside G49        verdict, not counted
+G48    d910209   whole sign-off run, tile T21, -j 6               SIGNOFF PASS, 28 checks, every figure as G45;
+                                                                  2,528 s
+G49    d910209   sign-off bench, size, placement and routing,     all pass; written to runs/signoff.csv: 1 hole
+                 top T21, --record                                request in the virus run (9 on T18), cell
+                                                                  area 11,159 um2 (10,471), wire 2.634 m
+G51    ecf38f3   whole sign-off run, tile T21, -j 3               SIGNOFF PASS, 28 checks, every figure as G45;
+                                                                  4,260 s
+T22    621b855   the tile built again from nothing, with the      DEF and GDS SHA-256 equal to T21's
+                 chain-end loop of its scan stitching dropped     (ce206a90ae8a560d, 01b99e8f952a914f)
+V7     621b855   .ci/run on a clean clone, empty HOME, 6 cores:   35 of 35 steps pass in about 54 min; DEF and
+                 T21 built again at both levels, chain files,     GDS SHA-256 equal to T21's at both levels;
+                 scan shift, scan input proof, four-state runs,   flat and levels figures as F12 and I21
+                 flat timing, levels check, each with its fault
 =====  ========  ===============================================  ==============================================
 
 2 Records
