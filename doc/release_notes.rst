@@ -80,7 +80,9 @@ These items are open in release 1.2.
 Directed tests at the top's ports found four faults in the RTL of release
 1.2, and each has a test in the benches that fails on it. Main mends them
 from commit ``78a2bdc`` on, and flat timing there fails on negative slack
-(*ibis-rs run register*, record of the RTL repairs and build T21).
+(*ibis-rs run register*, record of the RTL repairs and build T21). Build
+T21 lays the mended RTL out, and both levels give SIGNOFF PASS on it at
+commit ``ecf38f3`` (runs G51 and G50); no release has been cut from it.
 
 - A filter counter at 255 steps down on an eviction, so a cluster whose
   lines in one counter's regions pass 255 stops getting snoops that it

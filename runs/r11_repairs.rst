@@ -203,17 +203,44 @@ checks (excerpt ``g45_tile_signoff.txt``): setup +0.015 ps at SS in func and
 capture, hold +8.4 ps at FF in every mode, 55.02 mW over the virus window,
 static drop 0.447% (3.13 mV), die 9,891.7 um2 against 10,100 um2, mutants
 30 of 30 and 19 of 20. Its setup margin is nil: the flow read +0.2 ps on the
-same layout.
+same layout. The tile's whole runs G48 (commit ``d910209``, ``-j 6``) and G51
+(commit ``ecf38f3``, ``-j 3``) end in SIGNOFF PASS with 28 checks and every
+figure equal to G45's (excerpt ``g51_tile_signoff.txt``).
 
-The top's whole run G46 at commit ``4f74133`` (``-j 8``, after G45) had passed
-19 checks when this stop landed (excerpt ``g46_top_signoff.txt``): lock, size,
-structure, design, equiv, rtl, bench, coverage, gatesim, mutants, drc, lvs,
-crossings, grid, parasitics, electrical, corners, slack and placement. Its
-slack check reads setup +15.5 ps at SS in func and capture and +287.3 ps in
-shift, setup +135.6 ps at FF, and hold +3.4 ps at FF in every mode (sign-off's
-reports of the check). Power, macros, exceptions, clocks, constrained, sdc,
-ir, routing, levels, goals and record had not reported, so the top has no
-verdict on T21.
+The top's whole run G46 at commit ``4f74133`` had passed 19 checks when the
+stop that started it landed (excerpt ``g46_top_signoff.txt``), and gave no
+verdict. Its second try G47 (commit ``d910209``, ``-j 8``) was ended by the
+machine's out-of-memory killer after 1,762 s, when the run G49 beside it
+held 18 GB as well; no check had failed. G49 (``--only
+bench,size,placement,routing --record``) wrote the top's figures of T21 into
+``runs/signoff.csv`` (commit ``ecf38f3``), since the file still held T18's, and
+two of T21's lie outside the record check's 2% of them: 1 hole request in
+the virus run against 9 before the hole-wait mend, and a cell area of
+11,159 um2 against 10,471 um2.
+
+The top's whole run G50 at commit ``ecf38f3`` (``-j 12``, 14,836 s) ends in
+SIGNOFF PASS with 30 checks (excerpt ``g50_top_signoff.txt``): setup +15.5
+ps at SS in func and capture and +287.3 ps in shift, setup +135.6 ps at FF,
+hold +3.4 ps at FF in every mode; 628.3 mW over the virus window with each
+tile at its run's 55.02 mW; static drop 1.318% on VDD (9.23 mV, u_tile_6)
+and 1.590% on VSS (11.1 mV, u_tile_4) against 1.6%; drc on 432 of 2,160
+windows, lvs, routing (0 of 102,751 nets open), crossings, clocks, sdc,
+constrained, exceptions, levels (the tile's run G45, same GDS and RTL),
+goals and record (34 of 34) pass; mutants 29 of 30 and 19 of 20, the
+survivors being 7 and 101, which cannot change an output. Both levels
+thus give SIGNOFF PASS on commit ``ecf38f3`` with the mended RTL (tile G51,
+top G50). Sign-off's VSS drop rose from 1.570% on T19 (G38) to 1.590%
+with the top's power from 615.9 to 628.3 mW, and lies 0.07 mV within its
+limit.
+
+Commit ``621b855`` drops the loop of the tile's scan stitching that
+carried a synchronizer's first stage from a chain's end step by step to its
+start and then stopped the placement, as the top's had done on T21; each
+tile chain already ends on the free flop nearest its ``scan_out`` pin,
+which is no synchronizer's first stage, and the tile had not met the case.
+The tile built again with it from nothing (T22 check, 8 threads) has the
+same DEF and GDS SHA-256 sums as T21, ``ce206a90ae8a560d`` and
+``01b99e8f952a914f``.
 
 Earlier runs on the way were stopped once their layout was replaced: the
 tile's whole runs on T20 (one failed the design check on 14 bench runs, the
@@ -223,16 +250,12 @@ passed, and two tile runs on trial tiles. None of them is counted.
 5 Open
 ======
 
-- The top's whole sign-off run on T21, for a verdict: about four hours.
 - Top mutant 103 (stay at 255 of one counter of ``u_tile_4``) survived
   G46's draw and can change an output. The top bench now saturates every
   counter of every bank at every stop (runs ``saturate_bank0`` to
   ``saturate_bank3``), which fails on that change made in a copy of the
-  RTL (*Benches and mutants*, section 7). With them sign-off's design and
-  bench checks pass (run B3: 12 runs, 63 s in all), and sign-off's mutant
-  check run again with them (M10, 872 s) catches mutant 103 in
-  ``hog,saturate_bank2``: 29 of 30 and 19 of 20, survivors 7 and 101.
+  RTL (*Benches and mutants*, section 7). Sign-off's mutant check run again
+  with them catches it (M10, and the whole runs G47 and G50, whose draws
+  leave only mutants 7 and 101, which cannot change an output).
 - The tile's setup margin at sign-off is nil (+0.015 ps).
-- The tile's scan stitching has the chain-end loop that stopped the top on
-  T21, and has not met the case.
 - ``make top-ir-agreement`` was not run on T21.

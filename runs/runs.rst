@@ -335,6 +335,9 @@ G48    d910209   whole sign-off run, tile T21, -j 6               SIGNOFF PASS, 
 G49    d910209   sign-off bench, size, placement and routing,     all pass; written to runs/signoff.csv: 1 hole
                  top T21, --record                                request in the virus run (9 on T18), cell
                                                                   area 11,159 um2 (10,471), wire 2.634 m
+G50    ecf38f3   whole sign-off run, top T21, -j 12, reading the  SIGNOFF PASS, 30 checks: setup +15.5 ps at
+                 tile run G45 (same GDS and RTL)                  SS, hold +3.4 ps at FF, 628.3 mW, ir 1.318%
+                                                                  VDD, 1.590% VSS (u_tile_4); 14,836 s
 G51    ecf38f3   whole sign-off run, tile T21, -j 3               SIGNOFF PASS, 28 checks, every figure as G45;
                                                                   4,260 s
 T22    621b855   the tile built again from nothing, with the      DEF and GDS SHA-256 equal to T21's
@@ -364,4 +367,4 @@ V7     621b855   .ci/run on a clean clone, empty HOME, 6 cores:   35 of 35 steps
 - `Build T19, make signoff and release 1.2 <r10_rebuild.rst>`_ (T19, P9, F9, I17, G37, G38, I18, I19,
   H4)
 - `RTL repairs, the flat timing gate and build T21 <r11_repairs.rst>`_ (B2, M9, T20, T21, G39, F10
-  to F12, I20, I21, P10, G45, G46)
+  to F12, I20, I21, P10, G45, G46, G47 to G51, T22, V7)

@@ -30,22 +30,19 @@ fault has a test in the benches that fails on the old RTL, and flat timing
 now fails on negative slack (record
 [runs/r11_repairs.rst](runs/r11_repairs.rst)).
 
-Build T21 (commit `4f74133`) lays the mended RTL out at both levels.
-The tile's whole run G45 ends in **SIGNOFF PASS** with 28 checks (setup
+Build T21 (commit `4f74133`) lays the mended RTL out at both levels, and
+both levels give **SIGNOFF PASS** on commit `ecf38f3`, whose design, bench
+and layout files are T21's: the tile's whole run G51 (28 checks; setup
 +0.015 ps at SS, hold +8.4 ps at FF, 55.0 mW over the virus window, static
-drop 0.447%, die 9,891.7 um2). The top's whole run G46 had passed
-19 checks when this stop landed, among them slack (setup +15.5 ps at
-SS in func and capture, +287.3 ps in shift, hold +3.4 ps at FF in every
-mode), drc, lvs, crossings and mutants; power, macros, exceptions, clocks,
-constrained, sdc, ir, routing, levels, goals and record had not reported,
-so the top has **no verdict** on T21 and the mended RTL is not signed off at both
-levels. The top's whole run needs about four hours here. Flat timing on
-T21 passes its new gate (setup +11.9 ps, hold +3.4 ps, run F12), and the
-levels check passes at the virus window's power (run I21). A CI dry run of
-commit `4f74133` on a clean clone rebuilt T21 with equal layout checksums
-and passed 33 of 35 steps; the two steps of the levels check failed there
-on the node lookup that commit `1f0cdcd` mends, and both pass on that
-clone at commit `aa662cc`.
+drop 0.447%, die 9,891.7 um2, every figure as G45's at `4f74133`) and
+the top's whole run G50 (30 checks; setup +15.5 ps at SS, hold +3.4 ps at
+FF in every mode, 628.3 mW, static drop 1.318% on VDD and 1.590% on VSS
+against 1.6%, drc, lvs, routing, levels and record). Flat timing on T21 passes its new gate
+(setup +11.9 ps, hold +3.4 ps, run F12), and the levels check passes at the
+virus window's power (run I21). The commit after `ecf38f3` that changes a
+layout script (`621b855`, the tile's scan stitching) builds the tile with
+the same DEF and GDS checksums (T22 check), and a CI dry run of `621b855` on a clean clone (V7) passes 35
+of 35 steps and rebuilds both levels with T21's checksums.
 
 **Release 1.2** stays the last release: commit `028bc8e`, build T19, with
 SIGNOFF PASS at both levels (runs G37 and G38), its notes in
@@ -63,19 +60,15 @@ What stays open, here and in the release notes:
   from each tile's middle to the bump columns, since the tile pitch is not
   on the 40 um bump grid, and the requirements fix the tile row off the bump
   pitch (trial I18 read 0.96% with the pitch on the grid).
-- The tile's setup margin at sign-off is nil (+0.015 ps at SS, run G45).
+- The tile's setup margin at sign-off is nil (+0.015 ps at SS, runs G45
+  and G51).
+- Sign-off's static drop of the top on VSS reads 1.590% (11.13 mV, run
+  G50), 0.07 mV within the 1.6% limit, at 628.3 mW over the virus window.
 - The worst clock cell lies 0.74 mV within its limit at virus power (I21).
-- Mutant 103 of the top survived G46's draw: it breaks the stay at 255 of
-  one filter counter in `u_tile_4`, which the sweep run did not reach. The
-  top bench now saturates every counter of every bank at every stop (runs
-  `saturate_bank0` to `saturate_bank3`, each in the list of an existing
-  run). Sign-off's mutant check, run again with them (M10), catches
-  mutant 103 in `hog,saturate_bank2` and scores 29 of 30 and 19 of 20.
-  The other survivors (tile 107, top 7 and 101) cannot change an output
-  ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
-- The tile's scan stitching still carries the loop that stopped the top's
-  placement on T21 when a synchronizer's first stage ended a chain; the
-  tile has not met that case.
+- One mutant survives sign-off's draw at the tile (107) and two at the top
+  (7 and 101), and none can change an output
+  ([runs/m1_mutants.rst](runs/m1_mutants.rst)). Top mutant 103, which
+  survived G46's draw, is caught by the saturate runs (M10, G50).
 - The levels check links a tile's current to the nearest grid node within
   272 dbu of a pin middle that falls between V6 cuts, as on T21.
 - `make top-ir-agreement` has not run on T21, and the top's leaf spread was
@@ -94,10 +87,10 @@ in the release notes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +0.0 ps (0.015 ps) at sign-off in func and capture; the flow's per-mode reports read +0.2 ps | G45, T21 |
-| Hold at FF, tile | closed | +8.4 ps at sign-off in every mode; +6.5 ps by the flow | G45, T21 |
-| Setup at SS, top | 714 ps | +15.5 ps at sign-off's slack check in func and capture, +287.3 ps in shift; +15.6 ps by the flow | G46, T21 |
-| Hold at FF, top | closed | +3.4 ps at sign-off's slack check in every mode; +3.4 ps by the flow | G46, T21 |
+| Setup at SS, tile | 714 ps, 5% OCV, 25 ps uncertainty | +0.0 ps (0.015 ps) at sign-off in func and capture; the flow's per-mode reports read +0.2 ps | G51, T21 |
+| Hold at FF, tile | closed | +8.4 ps at sign-off in every mode; +6.5 ps by the flow | G51, T21 |
+| Setup at SS, top | 714 ps | +15.5 ps at sign-off's slack check in func and capture, +287.3 ps in shift; +15.6 ps by the flow | G50, T21 |
+| Hold at FF, top | closed | +3.4 ps at sign-off's slack check in every mode; +3.4 ps by the flow | G50, T21 |
 | Clock balance | levels within 10 ps at SS and FF | 2.4 ps at SS and 2.7 ps at FF on the kit's extraction, 495 ps deep at SS | T21 |
 | Flat timing | 714 ps, both levels at once, negative slack fails | setup +11.9 ps in func and capture, +287.1 ps in shift; hold +3.4 ps in every mode | F12 |
 | Tile size | about 39,000 cells | 37,930 synthesized, 48,357 placed | T21 |
@@ -105,17 +98,17 @@ in the release notes.
 | SLVT share | at most 32% at each level | tile 10.3%, top 15.2% | T21 |
 | Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 155.9 x 63.5 um (9,891.7 um2), widened to the top's pitch; 73.1% after routing | T21 |
 | Die | tiles in a row, channels at most 10 um | 1,347.4 x 150.1 um, 9.99 um channels at 16 M7 pitches | T21 |
-| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels; one hole request in the top's virus run, none in its steady window | G45, G46 |
-| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G45, G46 |
-| Virus power | every slot full, alternating data | tile 55.9 mW over its virus window at TT, top 618.5 mW with the tiles; sign-off over the same window reads 55.0 mW a tile | P10, G45 |
-| Static IR, tile | 0.8% | 0.447% at sign-off with power over the virus window (3.13 mV) | G45 |
-| Static IR, top | 1.6% (grid target 1.1%) | 1.37% at the tiles' pins by the project's script; sign-off's ir check had not reported on T21 | I21, G46 |
+| Snoop throughput | 1,000 per 1,000 cycles | `snoop_rate_pm` 1,000 at both levels; one hole request in the top's virus run, none in its steady window | G51, G50 |
+| Data throughput | 1,000 per 1,000 cycles | `data_rate_pm` 1,000 at both levels | G51, G50 |
+| Virus power | every slot full, alternating data | tile 55.9 mW over its virus window at TT, top 618.5 mW with the tiles; sign-off over the same window reads 55.0 mW a tile and 628.3 mW for the top | P10, G51, G50 |
+| Static IR, tile | 0.8% | 0.447% at sign-off with power over the virus window (3.13 mV) | G51 |
+| Static IR, top | 1.6% (grid target 1.1%) | sign-off 1.318% on VDD (`u_tile_6`) and 1.590% on VSS (11.1 mV, `u_tile_4`); 1.37% at the tiles' pins by the project's script | G50, I21 |
 | IR at clock cells | 1.6% for both levels (2% at 1.25 times) | 1.49% (10.46 mV against 11.20 mV, `u_tile_5` VDD), 1.87% at 1.25 times; tile's own 0.47% | I21 |
 | IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.76% at `u_tile_5` VDD, 2.20% at 1.25 times | I21 |
-| Equivalence | routed netlist equal to RTL | proved at both levels | G45, G46 |
+| Equivalence | routed netlist equal to RTL | proved at both levels | G51, G50 |
 | Router violations | none | 0 at both levels | T21 |
 | Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | V7 |
-| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G45, G46 |
+| DRC, LVS | clean | clean at both levels at sign-off, on sampled windows | G51, G50 |
 
 [signoff/pending](signoff/pending) lists one row of the project's own,
 `ibis_top_levels_grid`: the plan's 1.1% grid target, missed at 1.37% on
