@@ -49,8 +49,7 @@ cell ceilings of the specification (78,000 for the tile and 56,000 for the
 top) are twice the plan, because synthesis settings alone move the count by
 half.
 
-The RTL is frozen at commit ``ab636dc``, whose change to the cluster pin
-registers and the snoop queue the first full pass called for (section 9). A
+The RTL is frozen at the commit that the README names in its status. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 2 Units
