@@ -105,7 +105,8 @@ check reads the tile's run from its folder there. The top's run starts when the
 tile's exits 0 (PASS or OPEN). After a tile FAIL or ERROR it is not started,
 because the tile must then change, and with it the views and GDS that the top
 is judged with. The target fails when either run fails or the top's was not
-started. A whole run of the top takes about three hours.
+started. A whole run of the top took 16,159 s with ``-j 8`` (run G38) and
+14,836 s with ``-j 12`` (run G50).
 
 3 Clocks and modes
 ==================
@@ -218,10 +219,10 @@ Exception                                             Modes         Reason
 6.1 Top
 -------
 
-The die is 1,350.9 x 150.9 um (run T6). The tiles stand in one row along the
-north edge, all in orientation R0, at a pitch of the tile's width and a
-channel of about 10 um rounded down to a 0.432 um grid, which leaves
-channels of 9.88 um. The spine below them holds the top's cells, the hop
+The die is 1,347.4 x 150.1 um (build T21). The tiles stand in one row along
+the north edge, all in orientation R0, at a pitch of 16 M7 pitches (165.888
+um), so that the top's straps stand at the same place against every tile's
+middle; the tile's width of 155.9 um leaves channels of 9.99 um. The spine below them holds the top's cells, the hop
 bundles and the cluster wires. The pins are placed as given in the following
 table.
 
@@ -243,7 +244,7 @@ obstruction covers each tile, and M8 and M9 carry power only.
 6.2 Tile
 --------
 
-The tile is 156.4 x 64.3 um with a core of 154.3 x 62.1 um (run R6), and
+The tile is 155.9 x 63.5 um with a core of 153.7 x 61.3 um (build T21), and
 its abstract is the same for all eight instances. All 2,449 pins are on the
 south edge, which faces the spine, alternating between M3 and M5. The pin
 groups run from west to east as given in the following table, each in
@@ -306,7 +307,7 @@ any cell and 2% at any clock buffer, both levels together (*ibis-rs
 specification*, section 10.1).
 
 The static drop of both levels at each tile instance is given in the following
-table, on build T18 at the virus window's power (55.3 mW a tile, run I16)
+table, on build T21 at the virus window's power (55.9 mW a tile, run I21)
 and at 1.25 times it, in percent of 0.7 V. The bump offset is the
 instance's lower-left corner from the nearest bump site below and to its
 left, in um, and the worst cell's place is given in um from the tile's
@@ -316,33 +317,33 @@ cell and 2% at a clock cell at 1.25 times virus power. The table is written
 by ``scripts/ir_table.py`` from the levels check's ``levels.csv`` and
 ``tiles.csv``.
 
-========  ===  ==========  ========  =========  ==========  =========  ===========  =========================
+========  ===  ==========  ========  =========  ==========  =========  ===========  ============================
 Instance  Net  Offset      Any cell  At (x, y)  Clock cell  Any 1.25x  Clock 1.25x  Worst clock cell
-========  ===  ==========  ========  =========  ==========  =========  ===========  =========================
-u_tile_0  VDD  35.1, 24.5  1.48%     78.1, 1.4  1.17%       1.85%      1.47%        ``clkbuf_1_0_0_ring_clk``
-u_tile_0  VSS  35.1, 24.5  1.45%     78.4, 1.6  1.17%       1.81%      1.46%        ``clkbuf_1_0_0_ring_clk``
-u_tile_1  VDD  1.0, 24.5   1.11%     78.1, 1.4  0.83%       1.39%      1.03%        ``clkbuf_1_0_0_ring_clk``
-u_tile_1  VSS  1.0, 24.5   1.52%     78.4, 1.6  1.23%       1.90%      1.54%        ``clkbuf_1_0_0_ring_clk``
-u_tile_2  VDD  6.9, 24.5   1.20%     78.1, 1.4  0.91%       1.50%      1.14%        ``clkbuf_1_0_0_ring_clk``
-u_tile_2  VSS  6.9, 24.5   1.49%     78.5, 1.6  1.22%       1.87%      1.52%        ``clkbuf_1_0_0_ring_clk``
-u_tile_3  VDD  12.8, 24.5  1.34%     78.4, 1.4  1.04%       1.67%      1.30%        ``clkbuf_1_0_0_ring_clk``
-u_tile_3  VSS  12.8, 24.5  1.75%     78.4, 1.6  1.52%       2.19%      1.89%        ``clkbuf_1_0_0_ring_clk``
-u_tile_4  VDD  18.7, 24.5  1.82%     78.1, 1.4  1.52%       2.28%      1.90%        ``clkbuf_1_0_0_ring_clk``
-u_tile_4  VSS  18.7, 24.5  1.79%     78.4, 1.6  1.53%       2.24%      1.91%        ``clkbuf_1_0_0_ring_clk``
-u_tile_5  VDD  24.6, 24.5  1.89%     78.1, 1.4  1.59%       2.37%      1.99%        ``clkbuf_1_0_0_ring_clk``
-u_tile_5  VSS  24.6, 24.5  1.64%     78.4, 1.6  1.45%       2.06%      1.81%        ``clkbuf_1_0_0_ring_clk``
-u_tile_6  VDD  30.4, 24.5  1.89%     78.1, 1.4  1.59%       2.36%      1.99%        ``clkbuf_1_0_0_ring_clk``
-u_tile_6  VSS  30.4, 24.5  1.29%     77.9, 1.6  1.07%       1.61%      1.34%        ``clkbuf_1_0_0_ring_clk``
-u_tile_7  VDD  36.3, 24.5  1.62%     78.1, 1.4  1.30%       2.02%      1.63%        ``clkbuf_1_0_0_ring_clk``
-u_tile_7  VSS  36.3, 24.5  1.05%     78.5, 1.6  0.84%       1.31%      1.05%        ``clkbuf_1_0_0_ring_clk``
-========  ===  ==========  ========  =========  ==========  =========  ===========  =========================
+========  ===  ==========  ========  =========  ==========  =========  ===========  ============================
+u_tile_0  VDD  35.1, 24.5  1.35%     78.1, 1.4  1.19%       1.68%      1.49%        ``clkbuf_leaf_22_ring_clk``
+u_tile_0  VSS  35.1, 24.5  1.34%     78.6, 1.6  1.07%       1.67%      1.33%        ``clkbuf_leaf_117_ring_clk``
+u_tile_1  VDD  1.0, 24.5   0.95%     78.1, 1.4  0.89%       1.19%      1.11%        ``clkbuf_leaf_22_ring_clk``
+u_tile_1  VSS  1.0, 24.5   1.42%     78.6, 1.6  1.12%       1.77%      1.41%        ``clkbuf_leaf_132_ring_clk``
+u_tile_2  VDD  6.9, 24.5   1.06%     78.1, 1.4  0.97%       1.32%      1.21%        ``clkbuf_leaf_22_ring_clk``
+u_tile_2  VSS  6.9, 24.5   1.40%     78.6, 1.6  1.11%       1.75%      1.39%        ``clkbuf_leaf_117_ring_clk``
+u_tile_3  VDD  12.8, 24.5  1.15%     78.1, 1.4  1.04%       1.44%      1.30%        ``clkbuf_leaf_22_ring_clk``
+u_tile_3  VSS  12.8, 24.5  1.65%     78.6, 1.6  1.37%       2.06%      1.72%        ``clkbuf_leaf_137_ring_clk``
+u_tile_4  VDD  18.7, 24.5  1.67%     78.1, 1.4  1.45%       2.09%      1.81%        ``clkbuf_leaf_22_ring_clk``
+u_tile_4  VSS  18.7, 24.5  1.70%     78.6, 1.6  1.35%       2.12%      1.69%        ``clkbuf_leaf_133_ring_clk``
+u_tile_5  VDD  24.6, 24.5  1.76%     78.1, 1.4  1.49%       2.19%      1.87%        ``clkbuf_leaf_22_ring_clk``
+u_tile_5  VSS  24.6, 24.5  1.56%     78.6, 1.6  1.41%       1.95%      1.76%        ``clkbuf_leaf_22_ring_clk``
+u_tile_6  VDD  30.4, 24.5  1.76%     78.1, 1.4  1.48%       2.19%      1.85%        ``clkbuf_leaf_22_ring_clk``
+u_tile_6  VSS  30.4, 24.5  1.19%     77.8, 1.6  1.12%       1.49%      1.40%        ``clkbuf_leaf_22_ring_clk``
+u_tile_7  VDD  36.3, 24.5  1.48%     78.1, 1.4  1.14%       1.85%      1.42%        ``clkbuf_leaf_117_ring_clk``
+u_tile_7  VSS  36.3, 24.5  0.95%     78.6, 1.6  0.95%       1.18%      1.18%        ``clkbuf_leaf_22_ring_clk``
+========  ===  ==========  ========  =========  ==========  =========  ===========  ============================
 
-Every instance meets both limits. The worst cell is ``u_tile_5`` on VDD,
-2.37% at 1.25 times, and the worst clock cell ``clkbuf_1_0_0_ring_clk`` of
-``u_tile_5`` and ``u_tile_6`` on VDD, 1.99% at 1.25 times (11.13 mV against
-11.20 mV at virus power). The tile's own drop at its clock cells is 0.44%
-and the top's at the tiles' pins at most 1.32%, over the plan's 1.1% target
-(section 9). On release 1.0 (build T17, run I11) ``u_tile_5`` read 3.05% at
+Every instance meets both limits. The worst cell is in ``u_tile_5`` and
+``u_tile_6`` on VDD, 2.19% at 1.25 times, and the worst clock cell
+``clkbuf_leaf_22_ring_clk`` of ``u_tile_5`` on VDD, 1.87% at 1.25 times
+(10.46 mV against 11.20 mV at virus power). The tile's own drop at its
+clock cells is 0.47% and the top's at the tiles' pins at most 1.37%, over
+the plan's 1.1% target (section 9). On release 1.0 (build T17, run I11) ``u_tile_5`` read 3.05% at
 its worst cell and 2.91% at a clock cell at 1.25 times.
 
 Each instance is mapped at virus power (``ir/u_tile_K.png``) and at 1.25
@@ -355,84 +356,83 @@ of each rail's worst cell and worst clock cell.
 8 Results
 =========
 
-The figures below are those of build T19, release 1.2, each with its run in
+The figures below are those of build T21, release 1.3, each with its run in
 *ibis-rs run register*. Timing at sign-off and by the project's flat run is
 given in the following table. Setup is at SS and hold at FF.
 
 =======  =======  ================================  ===========================  ==========
 Level    Mode     Setup at SS                       Hold at FF                   Run
 =======  =======  ================================  ===========================  ==========
-tile     func     +5.6 ps                           +5.7 ps                      G37
-tile     capture  +5.6 ps                           +5.7 ps                      G37
-tile     shift    +9.29 ns                          +5.7 ps                      G37
-top      func     +20.3 ps                          +4.1 ps                      G38
-top      capture  +20.3 ps                          +4.1 ps                      G38
-top      shift    +193.4 ps                         +4.1 ps                      G38
-flat     func     +4.3 ps                           +1.8 ps                      F9
-flat     capture  +4.3 ps                           +1.8 ps                      F9
-flat     shift    +193.1 ps                         +1.8 ps                      F9
+tile     func     +0.015 ps                         +8.4 ps                      G51
+tile     capture  +0.015 ps                         +8.4 ps                      G51
+tile     shift    +9.29 ns                          +8.4 ps                      G51
+top      func     +15.5 ps                          +3.4 ps                      G50
+top      capture  +15.5 ps                          +3.4 ps                      G50
+top      shift    +287.3 ps                         +3.4 ps                      G50
+flat     func     +11.9 ps                          +3.4 ps                      F12
+flat     capture  +11.9 ps                          +3.4 ps                      F12
+flat     shift    +287.1 ps                         +3.4 ps                      F12
 =======  =======  ================================  ===========================  ==========
 
-The tiles' and the top's registers are clocked 481.6 and 487.2 ps after
-``ring_clk`` at SS and 340.1 and 344.8 ps at FF, on the kit's extraction
-(run T19).
+The tiles' and the top's registers are clocked 492.6 and 495.0 ps after
+``ring_clk`` at SS and 350.6 and 353.3 ps at FF, on the kit's extraction
+(build T21).
 
 The cells, areas, power and drop are given in the following table.
 
 ==========================  ===================  ==============================  ==========
 Figure                      Tile                 Top, without the tiles          Run
 ==========================  ===================  ==============================  ==========
-cells after synthesis       38,505               32,656                          G37, G30
-cells after routing         47,988               78,337 with buffers and taps    G37, T19
-SLVT share                  8.9%                 16.1%                           T19
-cell area                   6,884 um2            10,471 um2                      G37, G30
-die                         156.2 x 64.0 um      1,347.7 x 150.7 um              G37, G30
-utilization after routing   72.6%                                                G37
-power at sign-off, window   54.5 mW a tile       615.9 mW with the tiles         G37, G38
-power, virus window at TT   55.3 mW              610.7 mW with the tiles         P9
-static drop at sign-off     0.493% VDD, 0.490%   1.297% VDD, 1.570% VSS          G37, G38
+cells after synthesis       37,930               32,664                          G51, G50
+cells after routing         48,357               89,654 with buffers and taps    T21
+SLVT share                  10.3%                15.2%                           T21
+cell area                   6,883 um2            11,159 um2                      G51, G50
+die                         155.9 x 63.5 um      1,347.4 x 150.1 um              G51, G50
+utilization after routing   73.1%                                                T21
+power at sign-off, window   55.0 mW a tile       628.3 mW with the tiles         G51, G50
+power, virus window at TT   55.9 mW              618.5 mW with the tiles         P10
+static drop at sign-off     0.405% VDD, 0.447%   1.318% VDD, 1.590% VSS          G51, G50
                             VSS
-clock cells' drop, virus    0.44%, own           1.59% with the tile's own, at   I17
-window's power                                   ``u_tile_5`` and ``u_tile_6``
-snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G37, G38
+clock cells' drop, virus    0.47%, own           1.49% with the tile's own, at   I21
+window's power                                   ``u_tile_5``
+snoop and data rate         1,000 per 1,000      1,000 per 1,000 cycles          G51, G50
                             cycles
 ==========================  ===================  ==============================  ==========
 
 9 Open items and limitations
 ============================
 
-``signoff/pending`` is empty at release 1.1: no check of either level is
-listed as open, and both release runs applied the release bars (runs G29
-and G31). After the release it lists the grid target of the first item
-below as ``ibis_top_levels_grid``.
+``signoff/pending`` holds one row at release 1.3, the grid target of the
+first item below, as ``ibis_top_levels_grid``. No check of sign-off is
+listed there, and both release runs passed every check that applies.
+``signoff run --release`` was not run, since that row is open.
 
 The block has these limitations.
 
-- The top's drop at the tiles' pins reads 1.32% at the virus window's power
-  (run I16), over the plan's grid target of 1.1%, though within the top's
+- The top's drop at the tiles' pins reads 1.37% at the virus window's power
+  (run I21), over the plan's grid target of 1.1%, though within the top's
   1.6% and with every instance within its limits (section 7). The largest
   share is the M8 current from each tile's middle to the nearest bump
   columns: the tile pitch of 165.888 um is not a multiple of the 40 um bump
   pitch, so each instance sees the bumps at its own offset, and ``u_tile_1``
   at the best offset reads the least. A trial at placement with the pitch
-  on the bump grid (159.84 um, channels of 3.6 um, run I18) read 0.96% with
-  the tiles' current alone, against 1.31% for this layout read the same way;
-  the requirements fix the tile row off the bump pitch, so the layout keeps
-  it.
-- The worst clock cell lies 0.07 mV within its limit at virus power (11.13
-  mV against 11.20 mV, run I16), so the margin is thin.
-- Sign-off's power averages the whole workload run, 49.5 mW a tile, which is
-  10% below the 55.3 mW of the virus window, so its ir check (1.420% on the
-  worse rail) does not judge virus power. Sign-off's power and ir checks
-  with the workload counted over the virus window only are recorded as runs
-  G32 to G35: with the window, the
-  tile reads 54.5 mW and 0.493%, and the top 615.9 mW and 1.570% on VSS
-  against 1.6%. Main counts sign-off's power over the window from commit
-  ``b560209`` on, and release 1.2's whole runs G37 and G38 do (1.570% on
-  VSS at the top); release 1.1 does not. The project's levels check (section 7) takes
-  the virus window's power at both levels. Given sign-off's own currents,
-  the project's top analysis reads within 4.0% of sign-off's ir figure on
-  each net (run I19), which is what its per-instance figures rest on.
+  on the bump grid (159.84 um, channels of 3.6 um, run I18, on build T19)
+  read 0.96% with the tiles' current alone, against 1.31% for T19 read the
+  same way; the requirements fix the tile row off the bump pitch, so the
+  layout keeps it.
+- The tile's setup margin at sign-off is nil: +0.015 ps at SS in func and
+  capture (run G51), +0.2 ps by the flow.
+- Sign-off's static drop of the top on VSS is 1.590% (11.13 mV, run G50),
+  0.07 mV within the 1.6% limit, and the worst clock cell lies 0.74 mV
+  within its limit at virus power (10.46 mV against 11.20 mV, run I21).
+- Sign-off's power and ir checks count the workload over its virus window
+  at both levels, and the project's levels check (section 7) takes the
+  virus window's power too. Given sign-off's own currents, the project's
+  top analysis reads 2.4% over sign-off's ir figure on VDD and 4.7% under
+  it on VSS (run I22), within its 5%, which is what its per-instance
+  figures rest on. The comparison's self-test, with the analysis' drops
+  10% high, fails on this layout: VSS then reads 4.8% over sign-off's,
+  still within 5%, and only VDD is caught.
 - The SDC files tie the port delays to one register clock pin, picked on
   this layout with SS and FF loaded. They hold for this layout only and are
   written again with every hand-off. Sign-off picks its pin again in each of
@@ -448,8 +448,9 @@ The block has these limitations.
   out paths inside the tiles. Flat timing covers both levels (section 8).
 - Sign-off's DRC deck reads sampled windows of each die (36 of 112 at the
   tile, 432 of 2,160 at the top).
-- One mutant survives at each level (*ibis-rs run register*, record of
-  benches and mutants), and neither can change an output.
-- The top's leaf registers spread over 24 ps at SS (474.8 to 498.2 ps, run
-  T18), because the delay chains are balanced on the router's extraction
-  before the ECO stage.
+- One mutant survives at the tile and two at the top (*ibis-rs run
+  register*, record of benches and mutants), and none can change an output.
+- The top's registers, grouped by the tile that each lies nearest, are
+  clocked 483.5 to 504.4 ps after ``ring_clk`` at SS on average, a spread
+  of 21 ps, and each group lies within 2.8 ps of its tile's registers at SS
+  and FF (build T21, the finish stage's balance report).

@@ -6,7 +6,84 @@
 ibis-rs release notes
 =====================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is commit ``ecf38f3``. Its layout is build T21 (commit
+``4f74133``); the commits between them change no RTL, bench, constraint or
+layout script (*ibis-rs run register*, record of the RTL repairs and build
+T21). Against release 1.2 it mends the four faults of section 2.5 in the
+RTL, adds a test for each to the benches, makes flat timing fail on
+negative slack, and lays both levels out again: the tile pitch is fixed at
+16 M7 pitches (165.888 um), the tile is widened to 155.9 um for it, the
+tile's ECO repairs hold to 6 ps and the top's pads hold at the tiles' input
+pins to 7 ps.
+
+1.1 Contents
+------------
+
+The release contains what release 1.2 contains (section 2.1), with the
+mended RTL and benches, built as build T21. The hand-off folder of run H5
+holds it, listed in its manifest (commit ``ecf38f3``, clean tree), with the
+SPEF files of runs G51 and G50 (*ibis-rs run register*, record of release
+1.3).
+
+1.2 Sign-off
+------------
+
+The verdicts of the whole sign-off runs at commit ``ecf38f3`` are given in
+the following table. Each ran ``signoff run`` without further options.
+
+=========  =====  ========  ==============================================
+Level      Run    Commit    Verdict
+=========  =====  ========  ==============================================
+ibis_tile  G51    ecf38f3   SIGNOFF PASS, 28 checks passed
+ibis_top   G50    ecf38f3   SIGNOFF PASS, 30 checks passed
+=========  =====  ========  ==============================================
+
+The two runs ran side by side (the tile with ``-j 3``, the top with ``-j
+12``) rather than one after the other by ``make signoff``, so the top's
+levels check read the tile's earlier run G45 at commit ``4f74133``, whose
+GDS and RTL are those of G51 and whose figures are the same. The tile's run reads setup +0.015 ps at SS
+and hold +8.4 ps at FF, 55.02 mW over its virus window and a static drop of
+0.447% against 0.8%. The top's run reads setup +15.5 ps at SS and hold +3.4
+ps at FF in every mode, 628.3 mW with each tile at 55.02 mW, and a static
+drop of 1.318% on VDD and 1.590% on VSS against 1.6%. Its drc check read
+432 of 2,160 windows, and its routing, levels, goals and record checks
+passed. ``signoff/pending`` holds one row of the project's own,
+``ibis_top_levels_grid`` (section 1.4), so ``signoff run --release`` was
+not run.
+
+1.3 Virus IR
+------------
+
+The levels check on T21 (run I21) reads, at 1.25 times virus power, 2.19%
+at any cell and 1.87% at a clock cell on VDD (``u_tile_5``), and 2.12% and
+1.76% on VSS, against 3% and 2%. The project's top analysis, given the
+currents of G50 and G45, reads 2.4% over G50's ir figure on VDD and 4.7%
+under it on VSS, within the comparison's 5% (run I22).
+
+1.4 Open items
+--------------
+
+These items are open in release 1.3.
+
+- The top's drop at the tiles' pins reads 1.37% at the virus window's power
+  (run I21), over the plan's 1.1% grid target, and is listed in
+  ``signoff/pending``.
+- The tile's setup margin at sign-off is nil (+0.015 ps at SS).
+- Sign-off's static drop of the top on VSS lies 0.07 mV within its limit
+  (1.590% against 1.6%).
+- The worst clock cell lies 0.74 mV within its limit at virus power (run
+  I21).
+- The self-test of the project's top analysis against sign-off, which
+  makes the analysis' drops 10% high, fails on T21: the VSS figure then
+  reads 4.8% over sign-off's, within the comparison's 5% (run I22).
+- One mutant survives at the tile and two at the top, and none can change
+  an output.
+- Sign-off's DRC deck ran on sampled windows of each die.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit ``028bc8e``. Its layout is build T19, which a clean
@@ -17,14 +94,14 @@ and with it sign-off's static drop, counts the workload over its steady
 virus window at both levels, and ``make signoff`` ran from the clean clone
 end to end, the tile and then the top.
 
-1.1 Contents
+2.1 Contents
 ------------
 
-The release contains what release 1.1 contains (section 2.1), built again
+The release contains what release 1.1 contains (section 3.1), built again
 from commit ``028bc8e``. The hand-off folder of run H4 holds it, listed in
 its manifest, with the SPEF files of runs G37 and G38.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff`` (``-j 8``, no further options) gave the following
@@ -45,17 +122,17 @@ mW with each tile at 54.49 mW, and a static drop of 1.297% on VDD and
 its routing, levels, goals and record checks passed. The whole command took
 294 minutes.
 ``signoff/pending`` holds one row of the project's own,
-``ibis_top_levels_grid`` (section 1.4), so ``signoff run --release`` was
+``ibis_top_levels_grid`` (section 2.4), so ``signoff run --release`` was
 not run.
 
-1.3 Virus IR
+2.3 Virus IR
 ------------
 
-The levels check on T19 (run I17) reads as I16 did on T18 (section 2.3):
+The levels check on T19 (run I17) reads as I16 did on T18 (section 3.3):
 at 1.25 times virus power, 2.37% at any cell and 1.99% at a clock cell on
 VDD, 2.24% and 1.91% on VSS, against 3% and 2%.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 These items are open in release 1.2.
@@ -74,7 +151,7 @@ These items are open in release 1.2.
   around the spine's via stacks.
 - Sign-off's DRC deck ran on sampled windows of each die.
 
-1.5 Faults found after the release
+2.5 Faults found after the release
 ----------------------------------
 
 Directed tests at the top's ports found four faults in the RTL of release
@@ -82,7 +159,7 @@ Directed tests at the top's ports found four faults in the RTL of release
 from commit ``78a2bdc`` on, and flat timing there fails on negative slack
 (*ibis-rs run register*, record of the RTL repairs and build T21). Build
 T21 lays the mended RTL out, and both levels give SIGNOFF PASS on it at
-commit ``ecf38f3`` (runs G51 and G50); no release has been cut from it.
+commit ``ecf38f3`` (runs G51 and G50), which is release 1.3 (section 1).
 
 - A filter counter at 255 steps down on an eviction, so a cluster whose
   lines in one counter's regions pass 255 stops getting snoops that it
@@ -96,19 +173,19 @@ commit ``ecf38f3`` (runs G51 and G50); no release has been cut from it.
 - A completion's hole wait counts from its entry into the completion
   buffer rather than from the cycle it becomes the head.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit ``a18070b``. Its layout is build T18, which the CI
 clone of commit ``cb44443`` made. The commits after ``cb44443`` change no
 RTL, constraint or layout script. Both levels are signed off on it with the
-release bars applied, and it meets the virus IR requirement (section 2.3).
+release bars applied, and it meets the virus IR requirement (section 3.3).
 Against release 1.0 it changes the power grids of both levels and the
 levels check, which now takes the tile's own drop at the virus window's
 activity (*ibis-rs run register*, record of the virus power in the levels
 check and both grids).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the following, each built by the make target given in
@@ -128,7 +205,7 @@ them, listed in its manifest.
   instance at virus power and at 1.25 times it, with each rail's bump pads
   drawn, and a CSV of every cell pin's drop.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The verdicts of the release sign-off runs are given in the following table.
@@ -147,7 +224,7 @@ The files that the tile's checks read are the same at ``d39efb4`` and
 routing figures in ``runs/signoff.csv`` (run G30). G31's levels check read
 the tile's run G29. ``signoff/pending`` is empty at both commits.
 
-2.3 Virus IR
+3.3 Virus IR
 ------------
 
 The project's levels check takes both levels at the virus window's power
@@ -165,7 +242,7 @@ VSS   2.24%, ``u_tile_4``     1.91%, ``u_tile_4``
 *ibis-rs hand-off notes*, section 7, gives every instance with its bump
 offset.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 These items are open in release 1.1.
@@ -182,16 +259,16 @@ These items are open in release 1.1.
   around the spine's via stacks.
 - Sign-off's DRC deck ran on sampled windows of each die.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit ``2e3f60c``. Its layout is build T17, which the CI
 clone of commit ``6edc911`` made, with both GDS files streamed again at
 commit ``3040958`` so that they hold no dates. The commits after ``6edc911``
 change no RTL, constraint or layout script. Both levels are signed off on
-it, and it does not meet the virus IR requirement (section 3.3).
+it, and it does not meet the virus IR requirement (section 4.3).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the following, each built by the make target given in
@@ -209,7 +286,7 @@ them, listed in its manifest.
   its final netlist with its power, and the static drop maps of each tile
   instance.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The verdicts of the release sign-off runs are given in the following table.
@@ -229,7 +306,7 @@ G25's levels check read the tile's run G22, whose GDS and RTL are those of
 G24. ``signoff run --release`` was not run, because ``signoff/pending`` is
 not empty.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 These bars are open in release 1.0.

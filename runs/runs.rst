@@ -346,6 +346,11 @@ V7     621b855   .ci/run on a clean clone, empty HOME, 6 cores:   35 of 35 steps
                  T21 built again at both levels, chain files,     GDS SHA-256 equal to T21's at both levels;
                  scan shift, scan input proof, four-state runs,   flat and levels figures as F12 and I21
                  flat timing, levels check, each with its fault
+I22    5ad387a   the top's drop analysis at G50's and G45's       VDD 9.456 mV, VSS 10.576 mV: +2.4% and -4.7%
+                 power, on T21, make top-ir-agreement and its     of G50's ir figures, pass; self-test fails:
+                 self-test                                        VSS +4.8% with drops 10% high
+H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree clean; both verdicts SIGNOFF
+                 sign-off runs G51 and G50                        PASS; top GDS 8efc013595568049
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -368,3 +373,4 @@ V7     621b855   .ci/run on a clean clone, empty HOME, 6 cores:   35 of 35 steps
   H4)
 - `RTL repairs, the flat timing gate and build T21 <r11_repairs.rst>`_ (B2, M9, T20, T21, G39, F10
   to F12, I20, I21, P10, G45, G46, G47 to G51, T22, V7)
+- `Release 1.3 and the hand-off of build T21 <r12_release.rst>`_ (I22, H5)

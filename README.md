@@ -44,13 +44,15 @@ layout script (`621b855`, the tile's scan stitching) builds the tile with
 the same DEF and GDS checksums (T22 check), and a CI dry run of `621b855` on a clean clone (V7) passes 35
 of 35 steps and rebuilds both levels with T21's checksums.
 
-**Release 1.2** stays the last release: commit `028bc8e`, build T19, with
-SIGNOFF PASS at both levels (runs G37 and G38), its notes in
+**Release 1.3** is the last release: commit `ecf38f3`, build T21, with
+SIGNOFF PASS at both levels on that commit (runs G51 and G50), its notes in
 [doc/release_notes.rst](doc/release_notes.rst), its hand-off notes in
 [doc/handoff.rst](doc/handoff.rst) and its record in
-[runs/r10_rebuild.rst](runs/r10_rebuild.rst). It carries the four faults
-above. Release 1.1 (commit `a18070b`, build T18) and release 1.0 (commit
-`2e3f60c`, build T17) are described in the release notes.
+[runs/r12_release.rst](runs/r12_release.rst). `make handoff` on it (run H5)
+gathers 67 files with both verdicts in its manifest. Release 1.2 (commit
+`028bc8e`, build T19) carries the four faults above; it, release 1.1
+(commit `a18070b`, build T18) and release 1.0 (commit `2e3f60c`, build T17)
+are described in the release notes.
 
 What stays open, here and in the release notes:
 
@@ -71,8 +73,12 @@ What stays open, here and in the release notes:
   survived G46's draw, is caught by the saturate runs (M10, G50).
 - The levels check links a tile's current to the nearest grid node within
   272 dbu of a pin middle that falls between V6 cuts, as on T21.
-- `make top-ir-agreement` has not run on T21, and the top's leaf spread was
-  last measured on T19 (24 ps at SS).
+- `make top-ir-agreement` on T21 passes (+2.4% on VDD, -4.7% on VSS
+  against G50, run I22), but its self-test, with the analysis' drops 10%
+  high, fails: VSS then reads +4.8%, inside the 5% window, and only VDD is
+  caught ([runs/r12_release.rst](runs/r12_release.rst), section 3).
+- The top's registers, grouped by their nearest tile, are clocked 483.5 to
+  504.4 ps after `ring_clk` at SS on average (21 ps, T21).
 - The top counts 89,654 cells against 78,337 on T19, most of them buffers
   that placement adds on the cluster wires.
 - Sign-off's DRC deck runs on sampled windows of each die.
