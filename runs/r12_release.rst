@@ -53,6 +53,14 @@ drop the analysis reads up to 12% over sign-off's worst pin on VDD
 (``u_tile_1``, 3.776 against 3.359 mV), and on VSS it reads under sign-off
 at every tile, by 3.8% to 7.8%.
 
+The levels check adds the tile's own drop to this analysis at the tiles'
+pins, so on VSS it can read low by as much. Raising each VSS figure of I21
+by the 7.8% of the worst tile, the whole sum and not only the top's part,
+the worst VSS clock cell reads 10.61 mV (``u_tile_5``, 1.52%, 1.89% at 1.25
+times) against 11.20 mV, and the worst VSS cell 12.80 mV (``u_tile_4``,
+1.83%, 2.29% at 1.25 times) against 16.80 mV. Both stay within their
+limits. On VDD the analysis reads over sign-off at every tile.
+
 ``make ir-agreement-selftest`` makes the analysis' drops 10% high and must
 fail on both nets. It fails on VDD only (+12.7%); VSS then reads 4.8% over
 sign-off's figure, inside 5%, because the analysis starts 4.7% under it.
