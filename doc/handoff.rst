@@ -166,9 +166,9 @@ The tile's budgets follow from the top's, as *ibis-rs specification*,
 section 9 derives them. A ring hop from one tile's output register to the
 next tile's input register has 200 ps in the launching tile, 150 ps in the
 top and 200 ps in the capturing tile. A cluster port has the top's 360 ps,
-75 ps of spine wire and buffers, and an allowance for the top's clock, 70 ps
-for an input and 55 ps for an output, which gets common-path credit on the
-tree's trunk. The resulting port delays, which count from the mean arrival at
+75 ps of spine wire and buffers, and 50 ps each way for the top's clock,
+which shares only the trunk's first 70 ps with the tile's, so OCV on the rest
+of each path and the 10 ps balance of the two levels are allowed for. The resulting port delays, which count from the mean arrival at
 the tile's own registers, are given in the following table.
 
 ==========================================  =====  =====  ============================
@@ -176,8 +176,8 @@ Ports                                       In     Out    Derivation
 ==========================================  =====  =====  ============================
 ``cw_in_*``, ``ccw_in_*``, ``rn_in_*``      514           714 - 200
 ``cw_out_*``, ``ccw_out_*``, ``rn_out_*``          514    714 - 200
-cluster inputs, ready inputs included       505           360 + 75 + 70
-cluster outputs                                    490    360 + 75 + 55
+cluster inputs, ready inputs included       485           360 + 75 + 50
+cluster outputs                                    485    360 + 75 + 50
 ``ring_rst_n``                              200           the launching share of a hop
 ``stop_id``, ``scan_en``                    150           the top's share of a hop
 ``test_mode``, ``scan_in``                  514           714 - 200
@@ -297,8 +297,9 @@ M9                                                  straps 4.0 wide at 10.0, VDD
 
 The package places VDD and VSS bumps in a checkerboard at 40 um pitch. Site
 (i, j) lies at (20 + 40i, 20 + 40j) um from the die's lower-left corner and
-is VDD where i + j is even. The die holds 34 columns and 4 rows, 68 sites of
-each net, and every site must be connected. Each pad is taken as a 16 um
+is VDD where i + j is even. The die holds 33 columns and 4 rows of whole
+pads, 66 sites of each net, and every one must be connected. A 34th column
+at x = 1,340 um would reach 0.6 um past the east edge and is not fed. Each pad is taken as a 16 um
 square centered on its site, and the supply is fed at points 4 um apart on
 every M9 strap of the pad's net under it. Those points are committed in
 ``signoff/ibis_top.power.toml``, which ``make top-sources`` compares with the
@@ -343,7 +344,7 @@ Every instance meets both limits. The worst cell is in ``u_tile_5`` and
 ``clkbuf_leaf_22_ring_clk`` of ``u_tile_5`` on VDD, 1.87% at 1.25 times
 (10.46 mV against 11.20 mV at virus power). The tile's own drop at its
 clock cells is 0.47% and the top's at the tiles' pins at most 1.37%, over
-the plan's 1.1% target (section 9). On release 1.0 (build T17, run I11) ``u_tile_5`` read 3.05% at
+the plan's 1.1% target (*ibis-rs specification*, section 10.1). On release 1.0 (build T17, run I11) ``u_tile_5`` read 3.05% at
 its worst cell and 2.91% at a clock cell at 1.25 times.
 
 Each instance is mapped at virus power (``ir/u_tile_K.png``) and at 1.25

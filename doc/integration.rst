@@ -7,7 +7,7 @@ ibis-rs integration notes
 
 ``ibis_top`` is the whole snoop ring of the processor, with its eight stops,
 its ordering point and its register port. It is delivered as one hardened
-block of 1,380 x 155 um in ASAP7, built for a ring clock of 714 ps at SS,
+block of 1,347.4 x 150.1 um in ASAP7, built for a ring clock of 714 ps at SS,
 0.63 V, 100 C. The design is specified in *ibis-rs specification*, and what is
 seen at its ports and registers in *ibis-rs ports, formats and registers*.
 
@@ -82,9 +82,9 @@ register port, ``reg_clk``,         west edge
 ``scan_*``, ``test_mode``           west edge
 ==================================  =========================================
 
-Signals use M1 to M7, and M7 carries only power over the tile row. M8 and M9
+Signals use M2 to M7, and M7 carries only power over the tile row. M8 and M9
 carry power only. Inside the block, each of the eight tiles is one hardened
-``ibis_tile`` of 160 x 64 um with a single abstract. Its 2,449 pins are on its
+``ibis_tile`` of 155.9 x 63.5 um with a single abstract. Its 2,449 pins are on its
 south edge on M3 and M5, its supply pins are its M6 straps, and it takes no
 wire of the top below M7.
 
@@ -93,11 +93,13 @@ wire of the top below M7.
 
 The block takes its supply from the package's bump checkerboard at 40 um
 pitch, with site (i, j) at (20 + 40i, 20 + 40j) um from the block's lower-left
-corner, VDD where i + j is even. The block holds 68 VDD and 68 VSS sites. Its
-M9 straps run under every bump column, and each pad, assumed to be 16 um
-square and centered on its site, covers two M9 straps of its own net. The IR
-figures are computed with the supply fed at those straps under each pad, so
-the package must connect every site.
+corner, VDD where i + j is even. The block holds 33 columns and 4 rows of
+whole pads, 66 VDD and 66 VSS sites, and a 34th column at x = 1,340 um would
+reach 0.6 um past its east edge. Its M9 straps run under every bump column,
+and each pad, assumed to be 16 um square and centered on its site, covers two
+M9 straps of its own net. The IR figures are computed with the supply fed at
+those straps under each of the 132 pads, so the package must connect every
+one of them.
 
 The static drop limit is 3% of VDD on each rail at 1.25 times virus power,
 and 2% at any clock buffer, with both levels of the block included. The
@@ -119,7 +121,7 @@ Chain                       Clock     Contents
                                       ``scan_out[8]``
 ==========================  ========  ==========================================
 
-Chains 0 to 7 hold about 15,000 flops each. Shift runs at 10 ns on both
+Chains 0 to 7 hold about 10,450 flops each and chain 8 holds 142. Shift runs at 10 ns on both
 clocks with ``scan_en`` and ``test_mode`` at 1. Capture runs at the functional
 periods with ``scan_en`` at 0 and ``test_mode`` at 1, in which the reset pins
 drive reset directly. No chain crosses a clock domain.
@@ -134,8 +136,8 @@ View                          Contents
 ============================  ================================================
 GDS                           tile and top layouts, merged with the cells
 LEF                           the top's abstract and the tile's abstract
-Liberty                       timing views of the top and the tile at the SS
-                              and FF corners
+Liberty                       timing views of the top and the tile at the SS,
+                              TT and FF corners
 netlist                       scan netlists of the tile and the top
 SPEF                          extracted parasitics of each level at each corner
 SDC                           constraints for func, shift and capture

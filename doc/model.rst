@@ -221,9 +221,10 @@ retry_record        ibis_messages    ``RETRIES`` skips bit 15 from an answer: re
                                      without an error record
 ==================  ===============  ================================================
 
-The models, run against the earlier text of the specification, found the
-faults in the following table. Each is now settled in the specification, and
-its counterexample is kept as a bench case.
+The models, run against the earlier text of *ibis-rs ports, formats and
+registers*, found the faults in the following table. Each is now settled in
+that document, whose sections are given, and its counterexample is kept as a
+bench case.
 
 ================  =================================  =======  ===========================
 Bench case        Fault in the earlier text          Section  Settled by
@@ -293,13 +294,14 @@ retry (``tests/cases/model_retry_record.txt``), and the replay_order case
 keeps showing the order that is lost.
 
 The fix case that kept the order across a replay is no longer run, since
-the specification does not take that fix.
+*ibis-rs ports, formats and registers* does not take that fix.
 
 6 Decisions
 ===========
 
-The models needed the decisions in the following table, where the
-specification leaves a choice open.
+The models needed the decisions in the following table, where *ibis-rs
+ports, formats and registers* leaves a choice open. Sections are that
+document's.
 
 ========  ===========================================================================
 Section   Decision

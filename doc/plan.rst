@@ -373,8 +373,8 @@ sized so that the mean arrival at each leaf's top registers equals that at
 its tile's registers, which is the pin's arrival plus the tile's own mean
 insertion delay (about 195 ps at SS and 118 ps at FF). The flow sizes them
 after the tree and again on the routed wires. Both levels' registers then
-sit about 470 ps down the tree at SS and 315 ps at FF, within 1.6 ps and
-2.7 ps of each other (run T9). The depth is set by the trunk's wires:
+sit about 495 ps down the tree at SS and 353 ps at FF, within 2.4 ps and
+2.7 ps of each other (build T21). The depth is set by the trunk's wires:
 the rails' via stacks to M7 cross the spine at every strap, so the trunk's
 M6 wire cannot keep a straight track outside the band and jogs through M7
 near its buffers' rows, and each of its segments and SLVT buffers costs
@@ -459,11 +459,10 @@ rows of 0.27 um                                             237
 ==========================================================  =============
 
 The outline of 160 x 64 um holds 10,240 um2, which puts the starting
-utilization at 64.4%. It is set again from the first placed cell area. With
-72 counters a bank the flow sizes the core from the synthesized area at 64%,
-and the placed tile is 155.9 x 63.7 um at 67.8% utilization after repair (run
-P3). On build T21 it is 155.9 x 63.5 um at 63.9%, widened to the least width
-that the top's pitch allows (section 8.4).
+utilization at 64.4%. The table is the estimate made before synthesis, at
+192 counters a bank. With 72 counters a bank the flow sizes the core from the
+synthesized area at 64%, and on build T21 the tile is 155.9 x 63.5 um at
+63.9%, widened to the least width that the top's pitch allows (section 8.4).
 
 8.2 Tile pins
 -------------
@@ -537,15 +536,15 @@ spine height, with the top's cells and pin access   86 um
 die height, 86 + 64 + 5 um                          155 um
 ==================================================  ===============
 
-The placed top is 1,347.4 x 150.4 um with channels of 9.99 um (run P5), and
-1,347.4 x 150.1 um with channels of 9.99 um on build T21. A tile narrower
+The table is the estimate made before placement. The die is 1,347.4 x
+150.1 um with channels of 9.99 um on build T21, with a spine 80 um high. A tile narrower
 than 155.888 um would leave a channel over 10 um at that pitch, so the tile's
 floorplan widens it to that width and gives it fewer rows.
 
 Near each channel the spine carries two hop bundles (814 wires) and a closing
 half (814 wires). A CW hop runs about 40 um, from the east end of one tile's
-edge to the west end of the next, and a CCW hop about 93 um. The tile row
-lies between y = 86 um and y = 150 um.
+edge to the west end of the next, and a CCW hop about 93 um. On build T21
+the tile row lies between y = 84.5 um and y = 148.0 um.
 
 The ordering point sits at the middle of the spine, below the channel between
 ``u_tile_3`` and ``u_tile_4``. Each closing half runs about 700 um along the
@@ -645,19 +644,16 @@ and its flops sit next to its pins at the west end.
 
 The scan chains pass from tile to tile on the ring hop's budget in every
 mode, since a tile's scan output is a port register like its ring outputs.
-At the top, the ports ``scan_in[0]`` to ``scan_in[8]`` and ``scan_out[0]``
-to ``scan_out[8]`` take the cluster ports' 360 ps in shift mode, at the
-10 ns shift clock. In the functional and capture modes ``scan_en`` is held
+At the top, the ports ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]``
+to ``scan_out[7]`` take the cluster ports' 360 ps in shift mode, at the
+10 ns shift clock, and ``scan_in[8]`` and ``scan_out[8]``, the chain of the
+``reg_clk`` flops, take the register port's 4 ns on ``reg_clk``. In the functional and capture modes ``scan_en`` is held
 at 0, and every sink of a ``scan_in`` port is the SI pin of a scan flop
 whose SE pin is driven from ``scan_en``, as the scan input proof
 (``make scan-input-proof``) shows on the final netlists of both levels. The
 setup paths from ``scan_in`` are therefore false in those modes, and their
-hold checks stay. ``scan_out`` keeps its 360 ps in every mode, since its
+hold checks stay. ``scan_out`` keeps its delay in every mode, since its
 last flop is a functional register.
-
-The first routed top (run T1) was built with 60 ps of spine, no top clock
-allowance in these budgets and an LVT tree, and it missed setup on the
-cluster ports by up to 70 ps in both directions.
 
 10 Power grid and IR drop
 =========================
@@ -695,35 +691,36 @@ instance, and an IR map is kept for each of the eight instances.
 
 The package places VDD and VSS bumps in a checkerboard at 40 um pitch over the
 whole die. Bump site (i, j) lies at (20 + 40i, 20 + 40j) um from the die's
-lower-left corner and is VDD where i + j is even. The die of 1,380 x 155 um
-holds 34 columns and 4 rows, 68 VDD and 68 VSS sites. The rows at y = 100 um
-and y = 140 um lie over the tiles, and the row at y = 100 um lies over every
-tile's south band, where the ring stations switch. The pad is assumed to be
-16 um square, centered on its site.
+lower-left corner and is VDD where i + j is even. The pad is assumed to be
+16 um square, centered on its site. The die of 1,347.4 x 150.1 um (build
+T21) holds 33 columns and 4 rows of whole pads, 66 VDD and 66 VSS sites. A
+34th column at x = 1,340 um would reach 0.6 um past the east edge, so it is
+not counted. The rows at y = 100 um and y = 140 um lie over the tiles, and
+the row at y = 100 um lies over every tile's south band, where the ring
+stations switch.
 
-The tile pitch of 170 um is not a multiple of 40 um, so each instance sees the
-bump pattern at its own offset. Every tile lies under four bump columns and
-two rows, four VDD and four VSS pads. The offsets repeat every four tiles,
-since 680 um is 17 bump pitches, and the VDD and VSS sites swap between tile
-k and tile k + 4, as the following table shows.
+The tile pitch of 165.888 um is not a multiple of 40 um, so each instance
+sees the bump pattern at its own offset, as the following table shows. Each
+tile lies under four bump columns and two rows, four VDD and four VSS pads,
+except ``u_tile_1``, which lies under three columns.
 
 ========  ===============  =================  ====================
 Instance  West edge x      First bump column  Bump at that column,
           (um)             offset (um)        y = 100 um
 ========  ===============  =================  ====================
-u_tile_0  15               5                  VDD
-u_tile_1  185              35                 VSS
-u_tile_2  355              25                 VSS
-u_tile_3  525              15                 VSS
-u_tile_4  695              5                  VSS
-u_tile_5  865              35                 VDD
-u_tile_6  1,035            25                 VDD
-u_tile_7  1,205            15                 VDD
+u_tile_0  15.1             4.9                VDD
+u_tile_1  181.0            39.0               VSS
+u_tile_2  346.9            33.1               VSS
+u_tile_3  512.8            27.2               VSS
+u_tile_4  678.7            21.3               VSS
+u_tile_5  844.6            15.4               VSS
+u_tile_6  1,010.4          9.6                VSS
+u_tile_7  1,176.3          3.7                VSS
 ========  ===============  =================  ====================
 
-The tile's virus power is to be measured by the workload run. At the planning
-estimate of 45 mW per tile at the typical corner, each of a tile's four VDD
-pads carries about 20 mA at 1.25 times virus power.
+A tile draws 55.9 mW over the virus window at the typical corner (run P10),
+so each of a tile's four VDD pads carries about 25 mA at 1.25 times virus
+power, and each of the three over ``u_tile_1`` about 33 mA.
 
 10.3 Grid
 ---------
@@ -772,7 +769,7 @@ signals. Sign-off's feed points lie on the M9 straps under each 16 um pad, at
 
 Cells are LVT, with SLVT only where timing needs it. SLVT is at most 32% of
 the cells at each level, the specification's limit, and LVT is free. The
-share after routing is 9.9% in the tile and 12.8% in the top (run F2). Clock gates,
+share after routing is 10.3% in the tile and 15.2% in the top (build T21). Clock gates,
 scan flops, OCV and uncertainty are all in the first placed timing.
 
 12 Test
@@ -785,8 +782,8 @@ At the top, chain k for k from 0 to 7 runs through chain k of every tile from
 ``ring_clk`` flops. Chain 8 holds the ``reg_clk`` flops. A tile's
 ``scan_out[k]`` reaches the next tile's ``scan_in[k]`` through the spine,
 next to the hop bundles. No chain crosses a clock domain or ends on a
-synchronizer's first stage. A chain of about 15,000 flops loads in about 150
-us at 100 MHz.
+synchronizer's first stage. Chains 0 to 7 hold about 10,450 flops each on
+build T21 and load in about 105 us at 100 MHz, and chain 8 holds 142.
 
 13 Workload and throughput figures
 ==================================

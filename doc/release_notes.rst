@@ -10,8 +10,9 @@ ibis-rs release notes
 =============
 
 Release 1.3 is commit ``ecf38f3``. Its layout is build T21 (commit
-``4f74133``); the commits between them change no RTL, bench, constraint or
-layout script (*ibis-rs run register*, record of the RTL repairs and build
+``4f74133``); the commits between them change no RTL, constraint or layout
+script, and add the saturate runs to the top bench and the pin-middle link to
+the levels check (*ibis-rs run register*, record of the RTL repairs and build
 T21). Against release 1.2 it mends the four faults of section 2.5 in the
 RTL, adds a test for each to the benches, makes flat timing fail on
 negative slack, and lays both levels out again: the tile pitch is fixed at
@@ -32,7 +33,7 @@ SPEF files of runs G51 and G50 (*ibis-rs run register*, record of release
 ------------
 
 The verdicts of the whole sign-off runs at commit ``ecf38f3`` are given in
-the following table. Each ran ``signoff run`` without further options.
+the following table. Each ran ``signoff run`` with no option but ``-j``.
 
 =========  =====  ========  ==============================================
 Level      Run    Commit    Verdict
@@ -81,6 +82,12 @@ These items are open in release 1.3.
   reads 4.8% over sign-off's, within the comparison's 5% (run I22).
 - One mutant survives at the tile and two at the top, and none can change
   an output.
+- The levels check links a tile's current to the nearest grid node within
+  272 dbu of a pin middle that falls between V6 cuts.
+- The top's registers, grouped by their nearest tile, are clocked 483.5 to
+  504.4 ps after ``ring_clk`` at SS on average (21 ps).
+- The top counts 89,654 cells against 78,337 in release 1.2, most of them
+  buffers that placement adds on the cluster wires.
 - Sign-off's DRC deck ran on sampled windows of each die.
 
 2 Release 1.2
@@ -239,8 +246,8 @@ VDD   2.37%, ``u_tile_5``     1.99%, ``u_tile_5`` and ``u_tile_6``
 VSS   2.24%, ``u_tile_4``     1.91%, ``u_tile_4``
 ====  ======================  =========================================
 
-*ibis-rs hand-off notes*, section 7, gives every instance with its bump
-offset.
+The hand-off notes at commit ``792b283``, section 7, give every instance of
+run I16 with its bump offset.
 
 3.4 Open items
 --------------
@@ -319,8 +326,8 @@ These bars are open in release 1.0.
   cells is 1.10% and the top's at the tiles' pins up to 1.64%.
 - The instance maps and the levels report in the hand-off folder are those
   of run I9, which took the tile's own drop at a uniform toggle rate (42.2
-  mW) and read 2.15% at the worst cell. *ibis-rs hand-off notes*, section
-  7, gives the figures of I11.
+  mW) and read 2.15% at the worst cell. The hand-off notes at commit
+  ``da4952c``, section 7, give the figures of I11.
 - Sign-off takes the power of the whole workload run, 49.3 mW a tile, which
   is 11% below the 55.1 mW of its steady virus window, so its ir check
   (1.563%) does not judge virus power.

@@ -104,7 +104,7 @@ interface's section 4.6:
 - two ties in a row between the directions are won by different directions.
 
 It takes 543 cycles, under a second in both simulators. Each mutant was also
-planted by hand in a copy of the RTL and run under both simulators, with the
+planted in a copy of the RTL and run under both simulators, with the
 results below.
 
 =======  =======================================================  ============
@@ -170,7 +170,7 @@ The sweep run gained two ready rounds. In each, every other stop streams
 clockwise two stops on, and each stop between takes two CW flits, which
 fill its CW queue, and then sends single CCW flits two stops back.
 
-Each mutant was planted by hand in a copy of the RTL and run under Poppy.
+Each mutant was planted in a copy of the RTL and run under the simulator.
 Mutant 9 was given a condition on ``stop_id``, so that it acts at stop 1
 alone, as in the draw. The results are given in the following table.
 
@@ -222,7 +222,7 @@ random run caught it. The survivors left, mutant 107 of the tile and mutant
 99 of the top, are those of section 5, which cannot change an output.
 
 The same two changes made in every instance also fail the other bench under
-Poppy: mutant 9's in the tile's random, bounce and reset runs, and mutant
+the simulator: mutant 9's in the tile's random, bounce and reset runs, and mutant
 3's in the top's sweep and first random run, the only top runs tried with
 it.
 
@@ -267,8 +267,8 @@ the runs ``saturate_bank0`` to ``saturate_bank3`` fill every counter of one
 bank 256 times at all eight stops at once, evict each 255 times, and probe
 every counter after each phase, each in the list of an existing entry
 (``collide``, ``bounce``, ``hog`` and the first ``random``). With the change
-of mutant 103 made by hand at that one counter, ``hog,saturate_bank2`` ends
-in BENCH FAIL with 5 errors under Poppy, and it passes on the RTL in 14.2 s.
+of mutant 103 made at that one counter, ``hog,saturate_bank2`` ends
+in BENCH FAIL with 5 errors under the simulator, and it passes on the RTL in 14.2 s.
 Sign-off's mutant check at the top run again with these runs (M10, commit
 ``941ad0e``, 872 s) catches mutant 103 in ``hog,saturate_bank2`` and scores
 29 of 30 and 19 of 20; mutants 7 and 101 survive, which cannot change an

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r11_repairs.rst : RTL repairs, the flat timing gate and build T20
+.. r11_repairs.rst : RTL repairs, the flat timing gate and build T21
 .. ===========================================================================
 
-==============================================
-RTL repairs, the flat timing gate and build T20
-==============================================
+===============================================
+RTL repairs, the flat timing gate and build T21
+===============================================
 
 1 Faults and tests
 ==================
@@ -95,7 +95,8 @@ mended, choice on the eviction (T21)   37,930     5,370 um2  9,892 um2
 The top took its pitch from the tile's width plus a 10 um channel. At T20's
 width that gave 167.616 um, while the top's M7 straps stand at 16 M7
 pitches from each tile's middle, which assumes 165.888 um. The grid stage
-then left a VSS strap past the last tile joined to nothing (PSM-0069). The
+then left a VSS strap past the last tile joined to nothing, which the grid
+check reported. The
 top's floorplan now sets the pitch to 16 M7 pitches and takes the channel
 from the tile's width, which must leave 5 to 10 um. The tile of the rewritten
 counter was 155.1 um wide and left 10.7 um, over the requirements' 10 um, so
@@ -131,7 +132,8 @@ ps (129 delay cells on T20, F11: hold +3.1 ps). On T21 the top's scan
 stitching met a synchronizer's first stage at the end of chain 5 and
 stopped: its loop carried the stage to the chain's start instead of
 swapping it once. It now swaps the stage with the nearest flop before it.
-The tile's copy of that loop has the same fault and has not met the case.
+The tile's copy of that loop had the same fault without meeting the case,
+and commit ``621b855`` drops it (section 4).
 
 Build T21 reads as follows in the flow's per-mode reports, and flat
 timing on it (F12) reads setup +11.9 ps at SS in func and capture and
@@ -162,7 +164,7 @@ The flow's pictures of T21 are ``t21_ibis_top_finish.png`` and
 3 Checks
 ========
 
-Every CI step except the layout and the function checks ran by hand on
+Every CI step except the layout and the function checks ran outside CI on
 T20's build at 3 threads, 30 of 30 passed: assertions, virus runs and
 their self-tests, both floorplan, early and slack checks, equivalence,
 chains, scan shift, four-state runs, the scan input proof, cell share,
@@ -190,7 +192,7 @@ Figure                              T21 (I21)                   Limit
 ==================================  ==========================  =========
 worst clock cell, both levels       1.49% (10.46 mV, u_tile_5)  1.6%
 worst cell, both levels             1.76% (u_tile_5)            2.4%
-the same at 1.25 times              1.87% and 2.20%             2% and 3%
+the same at 1.25 times              1.87% and 2.19%             2% and 3%
 tile's own, clock cells             0.47%                       0.5% target
 top at the tiles' pins              1.37% (u_tile_6)            1.1% target
 ==================================  ==========================  =========
@@ -207,14 +209,16 @@ same layout. The tile's whole runs G48 (commit ``d910209``, ``-j 6``) and G51
 (commit ``ecf38f3``, ``-j 3``) end in SIGNOFF PASS with 28 checks and every
 figure equal to G45's (excerpt ``g51_tile_signoff.txt``).
 
-The top's whole run G46 at commit ``4f74133`` had passed 19 checks when the
-stop that started it landed (excerpt ``g46_top_signoff.txt``), and gave no
-verdict. Its second try G47 (commit ``d910209``, ``-j 8``) was ended by the
+The top's whole run G46 at commit ``4f74133`` had passed 19 checks, with
+none failed, when it ended without a verdict (excerpt
+``g46_top_signoff.txt``). Its second try G47 (commit ``d910209``, ``-j 8``) was ended by the
 machine's out-of-memory killer after 1,762 s, when the run G49 beside it
 held 18 GB as well; no check had failed. G49 (``--only
-bench,size,placement,routing --record``) wrote the top's figures of T21 into
-``runs/signoff.csv`` (commit ``ecf38f3``), since the file still held T18's, and
-two of T21's lie outside the record check's 2% of them: 1 hole request in
+bench,size,placement,routing --record``) wrote the top's bench, size,
+placement and routing figures of T21 into ``runs/signoff.csv`` (commit
+``ecf38f3``), since the file still held T18's; its power and slack rows and
+the tile's rows stay those of earlier builds. Two of the new figures lie
+outside the record check's 2% of the old ones: 1 hole request in
 the virus run against 9 before the hole-wait mend, and a cell area of
 11,159 um2 against 10,471 um2.
 
@@ -258,4 +262,5 @@ passed, and two tile runs on trial tiles. None of them is counted.
   with them catches it (M10, and the whole runs G47 and G50, whose draws
   leave only mutants 7 and 101, which cannot change an output).
 - The tile's setup margin at sign-off is nil (+0.015 ps).
-- ``make top-ir-agreement`` was not run on T21.
+- ``make top-ir-agreement`` was not run on T21 in this record; run I22
+  (*Release 1.3 and the hand-off of build T21*, section 3) runs it.

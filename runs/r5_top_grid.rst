@@ -45,7 +45,7 @@ at each strap.
 - The M7 straps repeat at 10.368 um, exactly 16 to the tile pitch of
   165.888 um, as a VDD and VSS pair 1.2 um apart with one pair astride the
   middle of every tile. A thinner pair (0.288 um) stands halfway between
-  over the spine, up to its top row (``flow/top/pdn.tcl``). PDN-0195
+  over the spine, up to its top row (``flow/top/pdn.tcl``). The grid stage
   removed the via stacks of the spine's top VDD rail at the thinner straps
   (129 places), since the strap ends there.
 

@@ -168,7 +168,7 @@ I8     8d46bb5   sign-off power and ir on a trial of T11 with     VDD 1.45%, VSS
                                                                   tracks of global-route overflow, against 5
 I10    ab9fc72   grid trials, OpenROAD solve of sign-off's        T11 14.20 and 16.26 mV at the worst tile;
                  model with the tiles alone at 49.3 mW            committed grid 10.08 and 10.69 mV (1.44%
-                                                                  and 1.53%); the table of r6 lists each
+                                                                  and 1.53%); the record of kit extraction lists each
 G14    e717887   whole sign-off run, tile, with --record          SIGNOFF PASS, 27 checks, same figures as G11
 G15    e717887   whole sign-off run, top T16, with --record       drc, lvs, electrical, crossings, equiv and
                                                                   12 more pass; setup +20.9 ps at SS, hold

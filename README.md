@@ -31,8 +31,9 @@ now fails on negative slack (record
 [runs/r11_repairs.rst](runs/r11_repairs.rst)).
 
 Build T21 (commit `4f74133`) lays the mended RTL out at both levels, and
-both levels give **SIGNOFF PASS** on commit `ecf38f3`, whose design, bench
-and layout files are T21's: the tile's whole run G51 (28 checks; setup
+both levels give **SIGNOFF PASS** on commit `ecf38f3`, whose RTL,
+constraints and layout scripts are T21's (the top bench gained the saturate
+runs and the levels check its pin-middle link after `4f74133`): the tile's whole run G51 (28 checks; setup
 +0.015 ps at SS, hold +8.4 ps at FF, 55.0 mW over the virus window, static
 drop 0.447%, die 9,891.7 um2, every figure as G45's at `4f74133`) and
 the top's whole run G50 (30 checks; setup +15.5 ps at SS, hold +3.4 ps at
@@ -100,7 +101,7 @@ in the release notes.
 | Clock balance | levels within 10 ps at SS and FF | 2.4 ps at SS and 2.7 ps at FF on the kit's extraction, 495 ps deep at SS | T21 |
 | Flat timing | 714 ps, both levels at once, negative slack fails | setup +11.9 ps in func and capture, +287.1 ps in shift; hold +3.4 ps in every mode | F12 |
 | Tile size | about 39,000 cells | 37,930 synthesized, 48,357 placed | T21 |
-| Top's own size | about 28,000 cells | 32,672 synthesized, 89,654 placed with buffers and taps | T21 |
+| Top's own size | about 28,000 cells | 32,664 synthesized, 89,654 placed with buffers and taps | G50, T21 |
 | SLVT share | at most 32% at each level | tile 10.3%, top 15.2% | T21 |
 | Tile outline | 2.5:1 at 64%, at most 10,100 um2 | die 155.9 x 63.5 um (9,891.7 um2), widened to the top's pitch; 73.1% after routing | T21 |
 | Die | tiles in a row, channels at most 10 um | 1,347.4 x 150.1 um, 9.99 um channels at 16 M7 pitches | T21 |
@@ -110,7 +111,7 @@ in the release notes.
 | Static IR, tile | 0.8% | 0.447% at sign-off with power over the virus window (3.13 mV) | G51 |
 | Static IR, top | 1.6% (grid target 1.1%) | sign-off 1.318% on VDD (`u_tile_6`) and 1.590% on VSS (11.1 mV, `u_tile_4`); 1.37% at the tiles' pins by the project's script | G50, I21 |
 | IR at clock cells | 1.6% for both levels (2% at 1.25 times) | 1.49% (10.46 mV against 11.20 mV, `u_tile_5` VDD), 1.87% at 1.25 times; tile's own 0.47% | I21 |
-| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.76% at `u_tile_5` VDD, 2.20% at 1.25 times | I21 |
+| IR at any cell | 2.4% for both levels (3% at 1.25 times) | 1.76% at `u_tile_5` VDD, 2.19% at 1.25 times | I21 |
 | Equivalence | routed netlist equal to RTL | proved at both levels | G51, G50 |
 | Router violations | none | 0 at both levels | T21 |
 | Scan chains | every chain flushes | 8 tile chains and 9 top chains pass from the chain files | V7 |
