@@ -11,8 +11,10 @@
 # top-ir-agreement      the top's analysis at the currents of the top sign-off
 #                       run SIGNOFF_TOP, set beside that run's ir figures
 # ir-agreement-selftest the comparison on a copy whose drops are 10% high
+# ir-agreement-fault    the comparison on a copy whose drops are 10% over
+#                       sign-off's on each net
 
-.PHONY: tile-ir top-ir-levels ir-levels-selftest top-ir-agreement ir-agreement-selftest
+.PHONY: tile-ir top-ir-levels ir-levels-selftest top-ir-agreement ir-agreement-selftest ir-agreement-fault
 
 IR_TILE      := $(BUILD)/ibis_tile
 IR_TOP       := $(BUILD)/ibis_top
@@ -132,3 +134,23 @@ ir-agreement-selftest: $(IR_AGREE)/worst.csv
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL: 2 of 2 nets' $(IR_AGREE)/selftest/check.log; then \
 	    cat $(IR_AGREE)/selftest/check.log; echo "selftest: 10% high gave exit $$status, not 1 on both nets"; exit 1; \
 	  fi; echo "selftest: 10% high exits $$status: $$(grep '^FAIL' $(IR_AGREE)/selftest/check.log)"
+
+# Scaling the analysis' own drops can leave a net inside the window when the
+# analysis starts near its far edge, so this copy sets each net's drop 10%
+# over sign-off's figure, as the agreement report gives it, and both nets
+# must fail.
+ir-agreement-fault: $(IR_AGREE)/agreement.rpt
+	@rm -rf $(IR_AGREE)/fault && mkdir -p $(IR_AGREE)/fault
+	@cp $(IR_AGREE)/ibis_top.ir $(IR_AGREE)/tile_drops.csv $(IR_AGREE)/fault/
+	@awk -F, -v OFS=, 'FNR == NR { if ($$1 ~ /^V(DD|SS)$$/) signoff[$$1] = $$3; next } \
+	  FNR > 1 { if (!($$1 in signoff)) { print "no sign-off figure for " $$1 > "/dev/stderr"; exit 1 } \
+	  $$2 = sprintf("%.4f", 1.1 * signoff[$$1]) } 1' \
+	  FS=' +' $(IR_AGREE)/agreement.rpt FS=, $(IR_AGREE)/worst.csv > $(IR_AGREE)/fault/worst.csv
+	@status=0; $(PINNED) python3 scripts/ir_agreement.py $(IR_AGREE)/fault $(SIGNOFF_TOP) > $(IR_AGREE)/fault/check.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL: 2 of 2 nets' $(IR_AGREE)/fault/check.log; then \
+	    cat $(IR_AGREE)/fault/check.log; echo "fault: drops 10% over sign-off's gave exit $$status, not 1 on both nets"; exit 1; \
+	  fi; echo "fault: drops 10% over sign-off's exit $$status: $$(grep '^FAIL' $(IR_AGREE)/fault/check.log)"
+
+$(IR_AGREE)/agreement.rpt: $(IR_AGREE)/worst.csv
+	$(PINNED) python3 scripts/ir_agreement.py $(IR_AGREE) $(SIGNOFF_TOP) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
