@@ -433,7 +433,8 @@ The block has these limitations.
   it on VSS (run I22), within its 5%, which is what its per-instance
   figures rest on. The comparison's self-test, with the analysis' drops
   10% high, fails on this layout: VSS then reads 4.8% over sign-off's,
-  still within 5%, and only VDD is caught.
+  still within 5%, and only VDD is caught. A copy with each net's drop 10%
+  over sign-off's figure fails on both nets (``make ir-agreement-fault``).
 - The SDC files tie the port delays to one register clock pin, picked on
   this layout with SS and FF loaded. They hold for this layout only and are
   written again with every hand-off. Sign-off picks its pin again in each of

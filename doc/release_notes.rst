@@ -79,7 +79,8 @@ These items are open in release 1.3.
   I21).
 - The self-test of the project's top analysis against sign-off, which
   makes the analysis' drops 10% high, fails on T21: the VSS figure then
-  reads 4.8% over sign-off's, within the comparison's 5% (run I22).
+  reads 4.8% over sign-off's, within the comparison's 5% (run I22). A copy
+  with each net's drop 10% over sign-off's fails on both nets (run I23).
 - One mutant survives at the tile and two at the top, and none can change
   an output.
 - The levels check links a tile's current to the nearest grid node within

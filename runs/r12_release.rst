@@ -68,6 +68,12 @@ The self-test therefore fails on T21, and stays as it is, listed as a miss:
 a planted error of 10% is not sure to leave the 5% window when the analysis
 starts near the window's far edge.
 
+``make ir-agreement-fault`` (commit ``d54b449``, run I23) sets each net's
+drop 10% over sign-off's figure instead, 10.153 mV on VDD and 12.210 mV on
+VSS, and the comparison fails on both nets (+10.0% each), as it must. With
+the VSS line taken out of the agreement report, the target stops with an
+error and runs no comparison.
+
 4 Clock
 =======
 
@@ -83,5 +89,6 @@ are not compared.
 5 Open
 ======
 
-- The self-test of ``make top-ir-agreement`` fails on T21 (section 3).
+- The self-test of ``make top-ir-agreement`` fails on T21 (section 3); the
+  fault copy of I23 fails on both nets as it must.
 - The items of the release notes, section 1.4.

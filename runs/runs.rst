@@ -349,6 +349,9 @@ V7     621b855   .ci/run on a clean clone, empty HOME, 6 cores:   35 of 35 steps
 I22    5ad387a   the top's drop analysis at G50's and G45's       VDD 9.456 mV, VSS 10.576 mV: +2.4% and -4.7%
                  power, on T21, make top-ir-agreement and its     of G50's ir figures, pass; self-test fails:
                  self-test                                        VSS +4.8% with drops 10% high
+I23    d54b449   make ir-agreement-fault on T21: each net's       +10.0% on both nets, fails on both as it
+                 drop 10% over G50's                              must; stops with an error when the
+                                                                  agreement report lacks VSS
 H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree clean; both verdicts SIGNOFF
                  sign-off runs G51 and G50                        PASS; top GDS 8efc013595568049
 =====  ========  ===============================================  ==============================================
@@ -373,4 +376,4 @@ H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree
   H4)
 - `RTL repairs, the flat timing gate and build T21 <r11_repairs.rst>`_ (B2, M9, T20, T21, G39, F10
   to F12, I20, I21, P10, G45, G46, G47 to G51, T22, V7)
-- `Release 1.3 and the hand-off of build T21 <r12_release.rst>`_ (I22, H5)
+- `Release 1.3 and the hand-off of build T21 <r12_release.rst>`_ (I22, I23, H5)

@@ -77,7 +77,9 @@ What stays open, here and in the release notes:
 - `make top-ir-agreement` on T21 passes (+2.4% on VDD, -4.7% on VSS
   against G50, run I22), but its self-test, with the analysis' drops 10%
   high, fails: VSS then reads +4.8%, inside the 5% window, and only VDD is
-  caught ([runs/r12_release.rst](runs/r12_release.rst), section 3).
+  caught ([runs/r12_release.rst](runs/r12_release.rst), section 3). A copy
+  with each net 10% over sign-off's figure (`make ir-agreement-fault`, run
+  I23) fails on both nets, as it must.
 - The top's registers, grouped by their nearest tile, are clocked 483.5 to
   504.4 ps after `ring_clk` at SS on average (21 ps, T21).
 - The top counts 89,654 cells against 78,337 on T19, most of them buffers
