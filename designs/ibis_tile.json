@@ -56,7 +56,7 @@
    "+test=reset",
    "+test=order",
    "+test=hole_wait,starve",
-   "+test=reservation"
+   "+test=reservation,header_reuse"
   ]
  },
  "spec": "doc/plan.rst",

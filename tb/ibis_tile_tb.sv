@@ -195,6 +195,9 @@ module ibis_tile_tb;
   int data_here_at [2];                  // cycle in which one direction brings a directed flit here
   int data_here_id [2];
   int data_here_count;
+  logic [8:0] data_here_header [2];      // src, kind and txn of the last directed flit
+  int repeat_header_dir;                 // direction whose next directed flit takes repeat_header
+  logic [8:0] repeat_header;
 
   // ---------------------------------------------------------------------------
   // Input history
@@ -1465,11 +1468,14 @@ module ibis_tile_tb;
         if (fill) begin
           f = ring_flit(d, to_me);
           v = 1;
-          // Directed flits get their own txn, so no two of them share a header
+          // Directed flits get their own txn, so no two of them share a
+          // header unless a test repeats one.
           if (cyc == data_here_at[d]) begin
             f[DH_TXN_HI:DH_TXN_LO] = 4'(data_here_count);
             data_here_count++;
+            if (d == repeat_header_dir) f[DH_SRC_HI:DH_TXN_LO] = repeat_header;
             data_here_id[d] = int'(f[19:0]);
+            data_here_header[d] = f[DH_SRC_HI:DH_TXN_LO];
           end
         end else if (chance(p_other_mark)) begin
           reserved = 1;
@@ -1979,6 +1985,7 @@ module ibis_tile_tb;
     snp_hold = 0;
     data_pair_at = -1;
     data_here_at[CW] = -1; data_here_at[CCW] = -1;
+    repeat_header_dir = -1;
     dout_hold = 0;
   endfunction
 
@@ -2842,15 +2849,17 @@ module ibis_tile_tb;
     drain_ejection();
   endtask
 
-  task automatic run_reservation();
-    int a, b, first, result, winner [2];
-    dout_ready_mode = 2;
-    tick(4);
+  // Flit A from the west bounces twice from a full queue, takes the
+  // reservation and is ejected on the lap after. The reservation is free
+  // again at the end, and header holds A's src, kind and txn.
+  task automatic claimed_reservation(output logic [8:0] header);
+    int a, b, first, result;
 
     // Flit A bounces twice from a full queue and takes the reservation
     fill_queue();
     send_here(1, 0);
     a = data_here_id[CW];
+    header = data_here_header[CW];
     first = cyc;
     outcome(a, first, result);
     if (result != 0) fail($sformatf("flit %0d ejected from a full queue", a));
@@ -2877,6 +2886,14 @@ module ibis_tile_tb;
     outcome(a, first + 60, result);
     if (result != 1) fail($sformatf("reserved flit %0d not ejected one lap after it took the reservation", a));
     drain_ejection();
+  endtask
+
+  task automatic run_reservation();
+    int winner [2];
+    logic [8:0] header;
+    dout_ready_mode = 2;
+    tick(4);
+    claimed_reservation(header);
 
     // Two ties in a row go to different directions
     for (int k = 0; k < 2; k++) begin
@@ -2885,6 +2902,45 @@ module ibis_tile_tb;
     end
     if (winner[0] >= 0 && winner[0] == winner[1])
       fail($sformatf("dir %0d took the reservation in two ties in a row", winner[0]));
+    finish_run();
+  endtask
+
+  // A later flit from the west repeats the src, kind and txn of flit A,
+  // whose reservation has been claimed, so it holds none. It bounces once,
+  // and on its return it meets a flit from the east with one entry free.
+  // One of the two takes that entry and the other bounces.
+  task automatic run_header_reuse();
+    int again, east, first, result [2];
+    logic [8:0] header;
+    dout_ready_mode = 2;
+    tick(4);
+    claimed_reservation(header);
+
+    fill_queue();
+    repeat_header = header;
+    repeat_header_dir = CW;
+    send_here(1, 0);
+    repeat_header_dir = -1;
+    again = data_here_id[CW];
+    first = cyc;
+    if (data_here_header[CW] !== header)
+      fail("bench: the second flit from the west does not repeat the header of flit A");
+    outcome(again, first, result[CW]);
+    if (result[CW] != 0) fail($sformatf("flit %0d ejected from a full queue", again));
+    deliver_one(first + 10);
+    send_here(0, 1);
+    deliver_one(first + 25);
+
+    wait_for(first + 29);
+    send_here(0, 1);
+    east = data_here_id[CCW];
+    expect_free(first + 30, 1);
+    outcome(again, first + 30, result[CW]);
+    outcome(east, first + 30, result[CCW]);
+    if (result[CW] + result[CCW] != 1)
+      fail($sformatf("flits %0d and %0d with one entry free and no reservation held: ejected cw %0d ccw %0d",
+                     again, east, result[CW], result[CCW]));
+    drain_ejection();
     finish_run();
   endtask
 
@@ -2913,6 +2969,7 @@ module ibis_tile_tb;
       "reservation":  S = 3'd6;
       "saturate":     S = 3'd5;
       "hole_wait":    S = 3'd3;
+      "header_reuse": S = 3'd2;
       default:        S = 3'(seed);
     endcase
     req_dir  = requests_go_cw(S) ? CW : CCW;
@@ -3021,6 +3078,7 @@ module ibis_tile_tb;
       "reservation":  run_reservation();
       "saturate":     run_saturate();
       "hole_wait":    run_hole_wait();
+      "header_reuse": run_header_reuse();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
