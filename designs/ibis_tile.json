@@ -55,7 +55,7 @@
    "+test=registers",
    "+test=reset",
    "+test=order",
-   "+test=hole_wait,starve",
+   "+test=hole_wait,starve,ccw_mark",
    "+test=reservation,header_reuse"
   ]
  },

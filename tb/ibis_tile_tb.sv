@@ -188,7 +188,7 @@ module ibis_tile_tb;
   bit allow_overflow;                    // cluster breaks the snoop-port rule
   bit conforming;                        // completion delivery bound is judged
   bit require_marks, require_holes;
-  int din_dest_mode;                     // 0 random near, 1 alternate, 2 clockwise only
+  int din_dest_mode;                     // 0 random near, 1 alternate, 2 clockwise, 3 counterclockwise
   int stall_low_run;
   bit snp_hold;                          // cl_snp_ready held low by a directed step
   int data_pair_at;                      // cycle in which both directions bring a flit here
@@ -198,6 +198,8 @@ module ibis_tile_tb;
   logic [8:0] data_here_header [2];      // src, kind and txn of the last directed flit
   int repeat_header_dir;                 // direction whose next directed flit takes repeat_header
   logic [8:0] repeat_header;
+  int other_mark_from [2];               // passing flits filled in these cycles carry another stop's mark
+  int other_mark_to [2];
 
   // ---------------------------------------------------------------------------
   // Input history
@@ -1238,6 +1240,7 @@ module ibis_tile_tb;
       case (din_dest_mode)
         1: dest = din_count[0] ? S + 3'd2 : S - 3'd2;
         2: dest = S + 3'(pick(1, 3));
+        3: dest = S - 3'(pick(1, 3));
         default: dest = S + 3'(pick(1, 7));
       endcase
       if (chance(p_self_flit)) dest = S;
@@ -1476,6 +1479,9 @@ module ibis_tile_tb;
             if (d == repeat_header_dir) f[DH_SRC_HI:DH_TXN_LO] = repeat_header;
             data_here_id[d] = int'(f[19:0]);
             data_here_header[d] = f[DH_SRC_HI:DH_TXN_LO];
+          end else if (!to_me && cyc >= other_mark_from[d] && cyc <= other_mark_to[d]) begin
+            reserved = 1;
+            om = 1;
           end
         end else if (chance(p_other_mark)) begin
           reserved = 1;
@@ -1986,6 +1992,7 @@ module ibis_tile_tb;
     data_pair_at = -1;
     data_here_at[CW] = -1; data_here_at[CCW] = -1;
     repeat_header_dir = -1;
+    other_mark_from = '{-1, -1}; other_mark_to = '{-2, -2};
     dout_hold = 0;
   endfunction
 
@@ -2944,6 +2951,41 @@ module ibis_tile_tb;
     finish_run();
   endtask
 
+  // Every CCW slot passes full, and the slots that reach the middle stage
+  // from two cycles before to two after the stop's own flit has waited
+  // DATA_WAIT cycles carry other stops' marks. The stop must mark the first
+  // unmarked slot after them and fill that slot on its next lap.
+  localparam int CCW_MARK_AT = DATA_WAIT + 7;   // ring-out cycle of the mark, from the acceptance
+
+  task automatic run_ccw_mark();
+    int accepted;
+    p_data_pass[CCW] = 1000;
+    din_dest_mode = 3;
+    require_marks = 1;
+    tick(40);
+    for (int n = 0; n < 2; n++) begin
+      p_din = 1000;
+      while (inj_expect[CCW].size() == 0) tick(1);
+      p_din = 0;
+      accepted = inj_expect[CCW][0].accepted;
+
+      // Queue entry in cycle accepted + 2, so DATA_WAIT is reached in the
+      // middle stage of cycle accepted + 34, on the slot that came in a
+      // cycle earlier.
+      other_mark_from[CCW] = accepted + DATA_WAIT - 1;
+      other_mark_to[CCW] = accepted + DATA_WAIT + 3;
+      wait_for(accepted + CCW_MARK_AT + 2);
+      if (last_mark[CCW] != accepted + CCW_MARK_AT)
+        fail($sformatf("CCW mark for the flit accepted in cycle %0d on the ring-out pins in cycle %0d, expected %0d",
+                       accepted, last_mark[CCW], accepted + CCW_MARK_AT));
+      while (inj_expect[CCW].size() && cyc < accepted + CCW_MARK_AT + 40) tick(1);
+      if (inj_expect[CCW].size())
+        fail($sformatf("CCW flit accepted in cycle %0d not injected one lap after its mark", accepted));
+      tick(10);
+    end
+    finish_run();
+  endtask
+
   // =========================================================================
   // Start
   // =========================================================================
@@ -2970,6 +3012,7 @@ module ibis_tile_tb;
       "saturate":     S = 3'd5;
       "hole_wait":    S = 3'd3;
       "header_reuse": S = 3'd2;
+      "ccw_mark":     S = 3'd4;
       default:        S = 3'(seed);
     endcase
     req_dir  = requests_go_cw(S) ? CW : CCW;
@@ -3079,6 +3122,7 @@ module ibis_tile_tb;
       "saturate":     run_saturate();
       "hole_wait":    run_hole_wait();
       "header_reuse": run_header_reuse();
+      "ccw_mark":     run_ccw_mark();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
