@@ -71,7 +71,7 @@
    "+test=workload",
    "+test=random,saturate_bank3 +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3",
+   "+test=random,filter_steps +seed=3",
    "+test=collide,saturate_bank0",
    "+test=registers",
    "+test=ring_reset,ring_reset_sweep",

@@ -2759,6 +2759,68 @@ module ibis_top_tb;
       reg_expect(tile_addr(k, TREG_ERROR), 32'h0, $sformatf("ERROR of stop %0d after saturation", k));
   endtask
 
+  // Counters of every bank, one bank after the other
+  task automatic list_by_bank();
+    rs_len = 0;
+    for (int b = 0; b < FILTER_BANKS; b++)
+      for (int i = 0; i < FILTER_COUNTERS; i++) begin
+        rs_list[rs_len] = ibis_ref_pkg::filter_region(b, i);
+        rs_len++;
+      end
+  endtask
+
+  localparam int STEP_FILLS = 9;
+
+  // Every counter of every bank at every stop is filled STEP_FILLS times and
+  // evicted as often, so each count steps down from 9 through every value
+  // to 0. It must read nonzero at 1 and zero at the end.
+  //
+  // Fills go to the banks in turn and evictions one bank at a time. A bank's
+  // update register then keeps the index of each fill for 4 cycles and that
+  // of each eviction for 1, so a counter that steps while its index is only
+  // held there, without a report, ends above 0. The last index of each bank
+  // stays held through the pause after the fills, which is long enough to
+  // take such a counter to 255. A counter that steps on the other counters'
+  // reports of its bank reaches 255 within the fills as well.
+  task automatic test_filter_steps();
+    watchdog = cycle + 2 * STEP_FILLS * SWEEP_SIZE + 8000;
+    traffic_on = 0;
+    set_idle_policy();
+
+    // counters cleared
+    @(posedge ring_clk);
+    #0.2;
+    ring_reset_begin();
+    repeat (16) @(posedge ring_clk);
+    #0.2;
+    ring_reset_end(1'b0);
+    repeat (WAKE_LIMIT + 4) @(posedge ring_clk);
+
+    // fills, banks in turn
+    list_counters(1'b0);
+    fork
+      for (int k = 0; k < NS; k++) begin
+        write_control(k, 32'h0);
+        reg_write(tile_addr(k, TREG_ERROR), ibis_ref_pkg::ERROR_MASK);
+      end
+      report_pass(1'b0, STEP_FILLS);
+    join
+    repeat (256) @(posedge ring_clk);
+
+    // evictions bank by bank, judged at 1 and at 0
+    list_by_bank();
+    report_pass(1'b1, STEP_FILLS - 1);
+    probe_pass(0);
+    probe_pass(1);
+    report_pass(1'b1, 1);
+    probe_pass(2);
+    probe_pass(3);
+
+    // An eviction that found 0 would have set evict_underflow
+    for (int k = 0; k < NS; k++)
+      reg_expect(tile_addr(k, TREG_ERROR), 32'h0, $sformatf("ERROR of stop %0d after the counter steps", k));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":         test_workload();
@@ -2778,6 +2840,7 @@ module ibis_top_tb;
       "saturate_bank1":   test_saturate(1, 1);
       "saturate_bank2":   test_saturate(2, 2);
       "saturate_bank3":   test_saturate(3, 3);
+      "filter_steps":     test_filter_steps();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
