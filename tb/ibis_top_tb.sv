@@ -386,6 +386,12 @@ module ibis_top_tb;
   bit          dout_block [NS];
   int          seen_bounced  [NS];
   int          seen_reserved [NS];
+  int          bounced_from  [NS][NS];   // flits delivered with the bounced bit, by source and destination
+
+  // flits presented one per cycle from a given cycle on
+  int          burst_at   [NS];
+  int          burst_dest [NS];
+  int          burst_left [NS];
 
   // data input port, as far as the flits taken and delivered decide it
   localparam int OWN_STOP = 2;
@@ -498,6 +504,7 @@ module ibis_top_tb;
       din_budget[k] = -1;
       force_dest[k] = -1;
       dout_block[k] = 0;
+      burst_left[k] = 0;
     end
     rs_total = 0;
     dt_outstanding = 0;
@@ -902,6 +909,7 @@ module ibis_top_tb;
     delivered_from[s][k]++;
     seen_bounced[k] += int'(f[DH_BOUNCED]);
     seen_reserved[k] += int'(f[DH_RESERVED]);
+    bounced_from[s][k] += int'(f[DH_BOUNCED]);
     if (cycle >= win_start && cycle < win_end) w_dout[k]++;
   endfunction
 
@@ -1214,7 +1222,9 @@ module ibis_top_tb;
     if (first && rt_pend[k]) wake_rpt[k] = 1;
 
     // data flits
-    if (!dp_pend[k] && force_dest[k] >= 0) begin
+    if (!dp_pend[k] && burst_left[k] > 0 && cycle >= burst_at[k]) begin
+      if (present_flit(k, burst_dest[k])) burst_left[k]--;
+    end else if (!dp_pend[k] && force_dest[k] >= 0) begin
       if (present_flit(k, force_dest[k])) force_dest[k] = -1;
     end else if (!dp_pend[k] && traffic_on && din_budget[k] != 0 && (first || chance(din_rate[k]))) begin
       int d;
@@ -1506,7 +1516,10 @@ module ibis_top_tb;
   task automatic start_run();
     flush_ring_model();
     for (int k = 0; k < NS; k++) begin
-      for (int d = 0; d < NS; d++) dt_next[k][d] = 0;
+      for (int d = 0; d < NS; d++) begin
+        dt_next[k][d] = 0;
+        bounced_from[k][d] = 0;
+      end
       for (int s = 0; s < NS; s++)
         for (int g = 0; g < 256; g++) sr_time[k][s][g] = -1;
       req_drv[k] = '0;
@@ -2497,7 +2510,8 @@ module ibis_top_tb;
 
   function automatic bit scripts_busy();
     for (int k = 0; k < NS; k++)
-      if (ru_step[k] < 3 * NT || force_dest[k] >= 0 || din_budget[k] > 0 || pb_next[k] < pb_total[k]) return 1;
+      if (ru_step[k] < 3 * NT || force_dest[k] >= 0 || din_budget[k] > 0 || pb_next[k] < pb_total[k] ||
+          burst_left[k] > 0) return 1;
     return 0;
   endfunction
 
@@ -2759,6 +2773,70 @@ module ibis_top_tb;
       reg_expect(tile_addr(k, TREG_ERROR), 32'h0, $sformatf("ERROR of stop %0d after saturation", k));
   endtask
 
+  // The two closing halves of 3 stages each, which a flit between stops 7
+  // and 0 passes
+  localparam int CLOSING = 6;
+
+  // A CW flit and a CCW flit that reach a stop in one cycle with one
+  // ejection entry free tie, and the directions take turns at winning, CW
+  // first after reset. Stop x takes a CW flit from its west neighbour and,
+  // one cycle later, a CW flit from the west and a CCW flit from the east
+  // together. The first flit still holds its entry in that cycle, so the
+  // pair ties and the loser bounces once. Stops 0, 1, 4 and 5 take their
+  // ties first and stops 2, 3, 6 and 7 next, so that every stop sends for
+  // one tie at a time.
+  localparam int TIE_ROUNDS = 4;
+
+  task automatic test_eject_ties();
+    watchdog = cycle + TIE_ROUNDS * 1000 + 2000;
+    traffic_on = 0;
+    set_idle_policy();
+
+    // tie turn back to CW
+    @(posedge ring_clk);
+    #0.2;
+    ring_reset_begin();
+    repeat (16) @(posedge ring_clk);
+    #0.2;
+    ring_reset_end(1'b0);
+    repeat (WAKE_LIMIT + 4) @(posedge ring_clk);
+
+    for (int round = 0; round < TIE_ROUNDS; round++)
+      for (int group = 0; group < 2; group++) begin
+        int start;
+        int cw_before  [NS];
+        int ccw_before [NS];
+        start = cycle + CLOSING + 4;
+        for (int x = 0; x < NS; x++)
+          if ((x / 2) % 2 == group) begin
+            int west, east;
+            west = wrap(x - 1);
+            east = wrap(x + 1);
+            cw_before[x]  = bounced_from[west][x];
+            ccw_before[x] = bounced_from[east][x];
+            burst_dest[west] = x;
+            burst_at[west]   = start - ((x == 0) ? CLOSING : 0);
+            burst_left[west] = 2;
+            burst_dest[east] = x;
+            burst_at[east]   = start + 1 - ((x == NS - 1) ? CLOSING : 0);
+            burst_left[east] = 1;
+          end
+        wait_scripts(100);
+        drain(300);
+
+        // the CCW flit loses the first tie
+        for (int x = 0; x < NS; x++)
+          if ((x / 2) % 2 == group) begin
+            int cw_lost, ccw_lost;
+            cw_lost  = bounced_from[wrap(x - 1)][x] - cw_before[x];
+            ccw_lost = bounced_from[wrap(x + 1)][x] - ccw_before[x];
+            if (cw_lost != round % 2 || ccw_lost != 1 - round % 2)
+              fail($sformatf("stop %0d: tie %0d bounced %0d CW and %0d CCW flits, expected the %s flit to lose",
+                             x, round + 1, cw_lost, ccw_lost, (round % 2 == 0) ? "CCW" : "CW"));
+          end
+      end
+  endtask
+
   // Counters of every bank, one bank after the other
   task automatic list_by_bank();
     rs_len = 0;
@@ -2841,6 +2919,7 @@ module ibis_top_tb;
       "saturate_bank2":   test_saturate(2, 2);
       "saturate_bank3":   test_saturate(3, 3);
       "filter_steps":     test_filter_steps();
+      "eject_ties":       test_eject_ties();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
