@@ -70,7 +70,7 @@
   "plusargs": [
    "+test=workload",
    "+test=random,saturate_bank3 +seed=1",
-   "+test=random,eject_ties +seed=2",
+   "+test=random,eject_ties,mark_wait +seed=2",
    "+test=random,filter_steps +seed=3",
    "+test=collide,saturate_bank0",
    "+test=registers",

@@ -387,6 +387,7 @@ module ibis_top_tb;
   int          seen_bounced  [NS];
   int          seen_reserved [NS];
   int          bounced_from  [NS][NS];   // flits delivered with the bounced bit, by source and destination
+  int          latency_from  [NS][NS];   // of the last flit delivered, by source and destination
 
   // flits presented one per cycle from a given cycle on
   int          burst_at   [NS];
@@ -910,6 +911,7 @@ module ibis_top_tb;
     seen_bounced[k] += int'(f[DH_BOUNCED]);
     seen_reserved[k] += int'(f[DH_RESERVED]);
     bounced_from[s][k] += int'(f[DH_BOUNCED]);
+    latency_from[s][k] = lat;
     if (cycle >= win_start && cycle < win_end) w_dout[k]++;
   endfunction
 
@@ -1519,6 +1521,7 @@ module ibis_top_tb;
       for (int d = 0; d < NS; d++) begin
         dt_next[k][d] = 0;
         bounced_from[k][d] = 0;
+        latency_from[k][d] = 0;
       end
       for (int s = 0; s < NS; s++)
         for (int g = 0; g < 256; g++) sr_time[k][s][g] = -1;
@@ -2837,6 +2840,73 @@ module ibis_top_tb;
       end
   endtask
 
+  // A flit that waits fewer than DATA_WAIT cycles for a slot marks none.
+  // Each stop streams MARK_BURST flits two stops on in one direction, and
+  // while its neighbour's stream fills every slot that passes, it sends one
+  // flit to the neighbour on the other side, which waits for the stream's
+  // end. Even stops send theirs first and odd stops 12 cycles later, when the
+  // slot that an even stop's own flit left free in its stream has passed. A
+  // stream between stops 7 and 0 passes the closing halves first, so the
+  // flit that waits for it is sent that much later. Four rounds send every
+  // stop's flit through both entries of both of its queues.
+  localparam int MARK_BURST = 24;
+  localparam int MARK_HELD  = 4;
+
+  task automatic test_mark_wait();
+    int idle [NS][2];
+    int shortest, longest;
+    watchdog = cycle + 6000;
+    traffic_on = 0;
+    set_idle_policy();
+
+    // idle latency to each neighbour
+    for (int side = 0; side < 2; side++) begin
+      for (int k = 0; k < NS; k++) force_dest[k] = wrap(side ? k - 1 : k + 1);
+      wait_scripts(100);
+      drain(300);
+      for (int k = 0; k < NS; k++) idle[k][side] = latency_from[k][wrap(side ? k - 1 : k + 1)];
+    end
+
+    shortest = NEVER;
+    longest = 0;
+    for (int round = 0; round < 4; round++) begin
+      int reserved0 [NS];
+      for (int k = 0; k < NS; k++) begin
+        bit crosses;
+        reserved0[k] = seen_reserved[k];
+        dest_list[k][0] = wrap((k % 2 == round % 2) ? k - 2 : k + 2);
+        dest_count[k] = 1;
+        dest_turn[k] = 0;
+        din_rate[k] = 1000;
+        din_budget[k] = MARK_BURST;
+        crosses = (k == 0 || k == NS - 1) && round % 2 == 0;
+        burst_dest[k] = wrap((k % 2 == round % 2) ? k + 1 : k - 1);
+        burst_at[k] = cycle + 10 + 12 * (k % 2) + (crosses ? CLOSING : 0);
+        burst_left[k] = 1;
+      end
+      traffic_on = 1;
+      wait_scripts(200);
+      for (int k = 0; k < NS; k++) din_rate[k] = 0;
+      drain(300);
+
+      // every flit held up and none marked
+      for (int k = 0; k < NS; k++) begin
+        int held_for;
+        held_for = latency_from[k][burst_dest[k]] - idle[k][(k % 2 == round % 2) ? 0 : 1];
+        if (held_for < shortest) shortest = held_for;
+        if (held_for > longest) longest = held_for;
+        if (held_for < MARK_HELD)
+          fail($sformatf("stop %0d: flit to stop %0d held up %0d cycles in mark round %0d, expected %0d or more",
+                         k, burst_dest[k], held_for, round, MARK_HELD));
+        if (seen_reserved[k] != reserved0[k])
+          fail($sformatf("stop %0d: %0d flits delivered with the reserved bit in mark round %0d, expected none",
+                         k, seen_reserved[k] - reserved0[k], round));
+        din_budget[k] = -1;
+      end
+    end
+    $display("NOTE flits behind a stream were held up %0d to %0d cycles", shortest, longest);
+  endtask
+
   // Counters of every bank, one bank after the other
   task automatic list_by_bank();
     rs_len = 0;
@@ -2920,6 +2990,7 @@ module ibis_top_tb;
       "saturate_bank3":   test_saturate(3, 3);
       "filter_steps":     test_filter_steps();
       "eject_ties":       test_eject_ties();
+      "mark_wait":        test_mark_wait();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
