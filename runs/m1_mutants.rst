@@ -273,3 +273,11 @@ Sign-off's mutant check at the top run again with these runs (M10, commit
 ``941ad0e``, 872 s) catches mutant 103 in ``hog,saturate_bank2`` and scores
 29 of 30 and 19 of 20; mutants 7 and 101 survive, which cannot change an
 output.
+
+8 Draws with another seed
+=========================
+
+Sign-off's mutant check with ``--seed 1`` drew other mutants at both
+levels (runs M11 to M14). Its survivors, the tests added for them and the
+two that cannot change an output are recorded in *Release 1.3 and further
+sign-off draws*, section 6.

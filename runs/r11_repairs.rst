@@ -263,4 +263,4 @@ passed, and two tile runs on trial tiles. None of them is counted.
   leave only mutants 7 and 101, which cannot change an output).
 - The tile's setup margin at sign-off is nil (+0.015 ps).
 - ``make top-ir-agreement`` was not run on T21 in this record; run I22
-  (*Release 1.3 and the hand-off of build T21*, section 3) runs it.
+  (*Release 1.3 and further sign-off draws*, section 3) runs it.

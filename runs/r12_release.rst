@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r12_release.rst : release 1.3, the hand-off of build T21
+.. r12_release.rst : release 1.3 and further sign-off draws
 .. ===========================================================================
 
-==========================================
-Release 1.3 and the hand-off of build T21
-==========================================
+======================================
+Release 1.3 and further sign-off draws
+======================================
 
 1 Release
 =========
@@ -86,9 +86,146 @@ at FF. The hand-off notes of release 1.2 gave a spread of 24 ps on T18
 (474.8 to 498.2 ps); how that figure was read is not recorded, so the two
 are not compared.
 
-5 Open
+5 Further draws of sign-off's DRC windows
+=========================================
+
+Sign-off's drc check reads 36 of the tile's 112 windows of 10 um and 432 of
+the top's 2,160, and ``--seed`` draws others. Runs D1 to D5 (tile, seeds 1
+to 5) and D6 to D8 (top, seeds 1 to 3) ran ``signoff run --only drc --seed
+N`` on build T21, from commits ``4a93cb5`` to ``ae9d61d``, whose layout files
+are T21's. Every draw passes with no marker in a judged rule, as G51 and G50
+do, and the markers of the rules that stock blocks break too are given in
+the following table.
+
+=====  =====  ====  =======================  ======
+Run    Level  Seed  Markers in stock rules   Result
+=====  =====  ====  =======================  ======
+G51    tile         28,648 in 10 rules       pass
+D1     tile   1     26,185 in 10 rules       pass
+D2     tile   2     27,733 in 11 rules       pass
+D3     tile   3     28,440 in 11 rules       pass
+D4     tile   4     27,494 in 10 rules       pass
+D5     tile   5     29,902 in 11 rules       pass
+G50    top          970,062 in 17 rules      pass
+D6     top    1     957,210 in 17 rules      pass
+D7     top    2     955,974 in 17 rules      pass
+D8     top    3     962,973 in 17 rules      pass
+=====  =====  ====  =======================  ======
+
+Draws can overlap, and the windows that they cover together were not
+counted, so neither die has been checked whole.
+
+6 Further draws of sign-off's mutants
+=====================================
+
+Sign-off's mutant check with ``--seed 1`` at commit ``ae9d61d`` drew other
+mutants: the tile's bench caught 28 of 30 and 19 of 20 (run M11), and the
+top's 27 of 30 and 17 of 20 (run M12), all within the bars of 26 and 14.
+Each survivor was read against *ibis-rs ports, formats and registers*, and
+the verdicts are given in the following table. A test was added where the
+change can alter an output; its entry in the bench's run list is given.
+
+=====  ======  ===========================================  ===========================================
+Level  Mutant  Change                                       Verdict
+=====  ======  ===========================================  ===========================================
+tile   14      ``reserve_valid`` stuck at 1 in the match    can change an output: a CW flit repeating the
+               of a bounced CW flit with the reservation    header of a claimed reservation meets a CCW
+                                                            flit with one entry free, and both are
+                                                            taken; test ``header_reuse``
+                                                            (``reservation,header_reuse``)
+tile   30      ``hit`` stuck at 1 in the snoop queue's      cannot change an output while the cluster
+               overflow                                     keeps the rule of at most 4 stall cycles:
+                                                            the queue grows only in a stall with a hit,
+                                                            so a full queue stalled once more is a
+                                                            fifth stall
+tile   98      the CCW injector marks a slot that another   can change an output: the stop waits for a
+               stop has marked                              reserved empty slot that never comes; test
+                                                            ``ccw_mark`` (``hole_wait,starve,ccw_mark``)
+top    3       ``u_tile_4``: the ejection tie turn stuck    test ``eject_ties`` (``random,eject_ties,
+               at CCW                                       mark_wait``, seed 2)
+top    8       ``u_tile_5``, bank 1, counter 68 steps       test ``filter_steps`` (``random,
+               without a report                             filter_steps``, seed 3)
+top    10      ``u_tile_2``: a bit of the CCW queue's       test ``mark_wait`` (``random,eject_ties,
+               head age inverted                            mark_wait``, seed 2)
+top    96      ``u_tile_5``, bank 1, counter 38: bit 1 of   test ``filter_steps``
+               the eviction step stuck at 0
+top    97      ``u_tile_3``: the request queue's pin        cannot change an output: stop 3 injects
+               register never holds                         CCW, where only completions for stops 4 to
+                                                            7 arrive and leave at their stops, so every
+                                                            request slot reaching it is empty and its
+                                                            pin register never holds a request
+top    101     ``u_tile_5``, bank 3, counter 54 steps on    test ``filter_steps``
+               every report to its bank
+=====  ======  ===========================================  ===========================================
+
+Every new test checks its rule at every stop, or every counter of every
+bank at every stop, since the next draw will pick other instances.
+``filter_steps`` fills every counter 9 times and evicts it as often, and
+judges it nonzero at 1 and zero at the end from all eight stops, with
+``ERROR`` clear. ``eject_ties`` gives every stop four ties for its last
+free ejection entry, where the CCW flit must lose the first and the
+directions then take turns. ``mark_wait`` holds one flit of every stop
+behind a neighbour's stream of 24 flits, in both directions and through
+both entries of each injection queue, and no flit may arrive with the
+reserved bit set. ``ccw_mark`` fills every CCW slot and marks the five
+around the stop's own wait with other stops' marks, and the stop must mark
+the first unmarked slot after them 39 cycles after the flit's acceptance
+and fill it one lap later.
+
+Each test fails with its change made in a copy of the RTL, in one instance
+at the top, and passes on the RTL, as the following table shows. Both
+survivor 97's verdict and survivor 30's rest on reasoning; for 97 a probe of
+all twelve top runs found the request pin registers of stops 3 and 4 never
+holding a request, while those of the other six stops held one for 216 to
+1,123 cycles.
+
+======  ==============  ==================================================================
+Mutant  Test            First failure with the change
+======  ==============  ==================================================================
+14      header_reuse    cycle 239: flits 12 and 14 with one entry free and no reservation
+                        held: ejected cw 1 ccw 1
+98      ccw_mark        cycle 183: CCW mark for the flit accepted in cycle 142 on the
+                        ring-out pins in cycle -1000, expected 181
+3       eject_ties      cycle 2433: stop 4: tie 2 bounced 0 CW and 1 CCW flits, expected
+                        the CW flit to lose
+8       filter_steps    cycle 8736: snoop delivered at stop 5 with forward_all 0 and
+                        counter 0
+10      mark_wait       cycle 2993: stop 1: 1 flits delivered with the reserved bit in
+                        mark round 1, expected none
+96      filter_steps    cycle 7569: snoop not delivered at stop 5 (forward_all 0, counter
+                        1)
+101     filter_steps    cycle 8846: snoop delivered at stop 5 with forward_all 0 and
+                        counter 0
+======  ==============  ==================================================================
+
+With the tests in (commit ``cc849ad`` for the tile, ``771c929`` for the
+top), the seed-1 draws catch 29 of 30 and 20 of 20 at the tile (M13,
+survivor 30) and 30 of 30 and 19 of 20 at the top (M14, survivor 97).
+Sign-off's own draw reads as before: the tile's function checks (M16, at
+``cc849ad``) pass with 30 of 30 and 19 of 20 (survivor 107), and the top's
+function and gate-level checks (M15, at ``771c929``: design, bench,
+coverage, gatesim and mutants) pass with 29 of 30 and 19 of 20 (survivors 7
+and 101), as in G51 and G50 (*Benches and mutants*, section 7). The tile's
+whole run G52 at commit ``771c929`` (``-j 4``) ends in SIGNOFF PASS with 28
+checks and every figure as G51's, its gate-level check passing all twelve
+runs on both netlists (excerpt ``g52_tile_signoff.txt``). The top's whole
+run was not repeated for the bench change; of its checks only design,
+bench, coverage, gatesim and mutants read the new tests, and M15 passes
+them at ``771c929``.
+
+The bench run lists keep twelve entries at each level. The top's twelve
+runs took 62 s in the sign-off check of M15 against 76 s in G50, on a
+machine loaded differently; the new tests add about 9,000 simulated cycles
+at the top and 850 at the tile. ``filter_steps`` steps each count down
+through 9 to 1, so a stuck bit 0 to 3 of the eviction step is caught at
+every counter, and bits 4 to 7 only by ``sweep``, at one counter a bank.
+
+7 Open
 ======
 
 - The self-test of ``make top-ir-agreement`` fails on T21 (section 3); the
   fault copy of I23 fails on both nets as it must.
+- Bits 4 to 7 of a counter's eviction step are checked at one counter a
+  bank (section 6).
+- The windows of the DRC draws together were not counted (section 5).
 - The items of the release notes, section 1.4.

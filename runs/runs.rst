@@ -352,6 +352,23 @@ I22    5ad387a   the top's drop analysis at G50's and G45's       VDD 9.456 mV, 
 I23    d54b449   make ir-agreement-fault on T21: each net's       +10.0% on both nets, fails on both as it
                  drop 10% over G50's                              must; stops with an error when the
                                                                   agreement report lacks VSS
+D1-D5  4a93cb5   sign-off drc, tile T21, --seed 1 to 5, 36 of     each passes; 26,185 to 29,902 markers in the
+                 112 windows each                                 rules that stock blocks break
+D6-D8  4a93cb5   sign-off drc, top T21, --seed 1 to 3, 432 of     each passes; 955,974 to 962,973 markers in
+                 2,160 windows each                               the rules that stock blocks break
+M11    ae9d61d   sign-off mutants, tile, --seed 1                 28 of 30, 19 of 20; survivors 14, 30, 98
+M12    ae9d61d   sign-off mutants, top, --seed 1                  27 of 30, 17 of 20; survivors 3, 8, 10, 96,
+                                                                  97, 101
+M13    cc849ad   sign-off mutants, tile, --seed 1, with           29 of 30, 20 of 20; survivor 30 (cannot
+                 header_reuse and ccw_mark                        change an output)
+M14    771c929   sign-off mutants, top, --seed 1, with            30 of 30, 19 of 20; survivor 97 (cannot
+                 filter_steps, eject_ties and mark_wait           change an output)
+M15    771c929   sign-off design, bench, coverage, gatesim and    all pass; mutants 29 of 30, 19 of 20,
+                 mutants, top, with the new tests                 survivors 7 and 101 as G50; runs 62 s
+M16    cc849ad   sign-off design, bench, coverage and mutants,    all pass; mutants 30 of 30, 19 of 20,
+                 tile, with the new tests                         survivor 107 as G51
+G52    771c929   whole sign-off run, tile T21, -j 4, with the     SIGNOFF PASS, 28 checks, every figure as G51;
+                 new tile tests                                   gatesim 24 of 24; about 2,670 s
 H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree clean; both verdicts SIGNOFF
                  sign-off runs G51 and G50                        PASS; top GDS 8efc013595568049
 =====  ========  ===============================================  ==============================================
@@ -376,4 +393,5 @@ H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree
   H4)
 - `RTL repairs, the flat timing gate and build T21 <r11_repairs.rst>`_ (B2, M9, T20, T21, G39, F10
   to F12, I20, I21, P10, G45, G46, G47 to G51, T22, V7)
-- `Release 1.3 and the hand-off of build T21 <r12_release.rst>`_ (I22, I23, H5)
+- `Release 1.3 and further sign-off draws <r12_release.rst>`_ (I22, I23, H5, D1 to D8, M11 to M16,
+  G52)

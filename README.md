@@ -55,6 +55,17 @@ gathers 67 files with both verdicts in its manifest. Release 1.2 (commit
 (commit `a18070b`, build T18) and release 1.0 (commit `2e3f60c`, build T17)
 are described in the release notes.
 
+Main after release 1.3 adds five bench tests that answer the survivors of
+sign-off's mutant draw with `--seed 1` (`header_reuse` and `ccw_mark` at the
+tile, `filter_steps`, `eject_ties` and `mark_wait` at the top; record
+[runs/r12_release.rst](runs/r12_release.rst), section 6). With them that
+draw leaves one survivor at each level, and neither can change an output
+(M13, M14). Sign-off's own draw reads as before, the tile's whole run at
+commit `771c929` gives **SIGNOFF PASS** with 28 checks (G52), and the top's
+design, bench, coverage, gate-level and mutant checks pass there (M15); the
+top's whole run was not repeated for the bench change. Five more draws of
+the tile's DRC windows and three of the top's pass (D1 to D8).
+
 What stays open, here and in the release notes:
 
 - The top's drop at the tiles' pins reads 1.37% at the virus window's
@@ -84,7 +95,13 @@ What stays open, here and in the release notes:
   504.4 ps after `ring_clk` at SS on average (21 ps, T21).
 - The top counts 89,654 cells against 78,337 on T19, most of them buffers
   that placement adds on the cluster wires.
-- Sign-off's DRC deck runs on sampled windows of each die.
+- Survivor 30 of the tile and 97 of the top in the seed-1 draw are held
+  unable to change an output by reasoning, which sign-off's proof did not
+  settle. Bits 4 to 7 of a counter's eviction step are checked at one
+  counter a bank.
+- Sign-off's DRC deck runs on sampled windows of each die. Six draws at the
+  tile and four at the top pass (G51, G50, D1 to D8), and the windows that
+  they cover together were not counted.
 
 Earlier rows of the run register name commits marked * that were never
 merged to main; their content is on main from commit `1aaf35f` on. Each run
