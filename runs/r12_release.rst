@@ -211,7 +211,10 @@ checks and every figure as G51's, its gate-level check passing all twelve
 runs on both netlists (excerpt ``g52_tile_signoff.txt``). The top's whole
 run was not repeated for the bench change; of its checks only design,
 bench, coverage, gatesim and mutants read the new tests, and M15 passes
-them at ``771c929``.
+them at ``771c929``. A CI dry run of commit ``dbad743`` on a clean clone
+with an empty HOME (V8, cores 0 to 7) passes 35 of 35 steps in about 69
+minutes, its function steps running the new tests, and rebuilds both levels
+with T21's DEF and GDS SHA-256 sums.
 
 The bench run lists keep twelve entries at each level. The top's twelve
 runs took 62 s in the sign-off check of M15 against 76 s in G50, on a

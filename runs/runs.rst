@@ -369,6 +369,8 @@ M16    cc849ad   sign-off design, bench, coverage and mutants,    all pass; muta
                  tile, with the new tests                         survivor 107 as G51
 G52    771c929   whole sign-off run, tile T21, -j 4, with the     SIGNOFF PASS, 28 checks, every figure as G51;
                  new tile tests                                   gatesim 24 of 24; about 2,670 s
+V8     dbad743   .ci/run on a clean clone, empty HOME, default    35 of 35 steps pass in about 69 min; DEF and
+                 cores 0-7, with the new bench tests              GDS SHA-256 equal to T21's at both levels
 H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree clean; both verdicts SIGNOFF
                  sign-off runs G51 and G50                        PASS; top GDS 8efc013595568049
 =====  ========  ===============================================  ==============================================
@@ -394,4 +396,4 @@ H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree
 - `RTL repairs, the flat timing gate and build T21 <r11_repairs.rst>`_ (B2, M9, T20, T21, G39, F10
   to F12, I20, I21, P10, G45, G46, G47 to G51, T22, V7)
 - `Release 1.3 and further sign-off draws <r12_release.rst>`_ (I22, I23, H5, D1 to D8, M11 to M16,
-  G52)
+  G52, V8)

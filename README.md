@@ -64,7 +64,9 @@ draw leaves one survivor at each level, and neither can change an output
 commit `771c929` gives **SIGNOFF PASS** with 28 checks (G52), and the top's
 design, bench, coverage, gate-level and mutant checks pass there (M15); the
 top's whole run was not repeated for the bench change. Five more draws of
-the tile's DRC windows and three of the top's pass (D1 to D8).
+the tile's DRC windows and three of the top's pass (D1 to D8). A CI dry
+run of `dbad743` on a clean clone (V8) passes 35 of 35 steps with the new
+tests and rebuilds both levels with T21's checksums.
 
 What stays open, here and in the release notes:
 
