@@ -4,10 +4,12 @@
 
 # handoff  GDS, netlists, SPEF, SDC, views, chains, activity and IR maps in
 #          build/handoff, listed in MANIFEST.tsv
-# signoff  the whole sign-off of the tile, then of the top, each in its
-#          own folder under build/signoff, where the top's levels check
-#          finds the tile's run; SIGNOFF_FLAGS adds options to both runs,
-#          such as --release (the release bars) and --record
+# signoff  builds both levels through finish, GDS and the tile's views
+#          where they are missing or out of date, then runs the whole
+#          sign-off of the tile, then of the top, each in its own folder
+#          under build/signoff, where the top's levels check finds the
+#          tile's run; SIGNOFF_FLAGS adds options to both runs, such as
+#          --release (the release bars) and --record
 
 .PHONY: handoff signoff
 
@@ -42,11 +44,26 @@ handoff:
 # Release sign-off
 # ----------------------------------------------------------------------------
 
+# Sign-off reads the files that signoff/ibis_tile.toml and
+# signoff/ibis_top.toml name: each level's synthesized netlist, finished DEF
+# and GDS, and the tile's LEF and Liberty views. They are the prerequisites
+# below, so a clean checkout builds both levels first and a built one starts
+# no stage whose inputs are unchanged. Those files lie under build/ in the
+# checkout, so make stops before any stage when BUILD names another folder.
+#
 # The top's run starts when the tile's ends in PASS or OPEN (exit 0). After
 # a tile FAIL or ERROR it is not started, because the tile must change and
 # with it the top's views and GDS. Both folders are emptied first, so that
 # no earlier run is left beside the new one.
-signoff:
+SIGNOFF_INPUTS := tile-finish tile-gds tile-views top-finish top-gds
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(BUILD)),$(abspath build))
+$(error make signoff: sign-off reads build/ in this checkout, not BUILD=$(BUILD))
+endif
+endif
+
+signoff: $(SIGNOFF_INPUTS)
 	rm -rf $(SIGNOFF_RELEASE)/ibis_tile $(SIGNOFF_RELEASE)/ibis_top $(SIGNOFF_RELEASE)/ibis_*.log
 	mkdir -p $(SIGNOFF_RELEASE)
 
