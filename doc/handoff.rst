@@ -96,7 +96,16 @@ the reasons for the exceptions are given in section 5.
 2.4 Release sign-off
 --------------------
 
-``make signoff`` runs the whole sign-off of ``signoff/ibis_tile.toml`` into
+``make signoff`` first builds what the sign-off configurations read: each
+level's synthesized netlist, finished DEF and GDS and the tile's LEF and
+Liberty views, through every stage whose inputs are missing or changed, so a
+clean checkout is built from the synthesis on. These files lie under
+``build/`` in the checkout, and the target stops before any stage when
+``BUILD`` names another folder. ``make signoff-inputs`` checks that
+``make signoff`` builds every file under ``build/`` that the configurations
+name, and ``make signoff-inputs-selftest`` runs it with the prerequisites
+removed and must see it fail. The target then runs the whole sign-off of
+``signoff/ibis_tile.toml`` into
 ``build/signoff/ibis_tile`` and then of ``signoff/ibis_top.toml`` into
 ``build/signoff/ibis_top``, each with ``-j $(THREADS)``, keeps each run's
 output in ``ibis_tile.log`` and ``ibis_top.log`` beside them, and prints both

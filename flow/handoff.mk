@@ -10,8 +10,12 @@
 #          under build/signoff, where the top's levels check finds the
 #          tile's run; SIGNOFF_FLAGS adds options to both runs, such as
 #          --release (the release bars) and --record
+# signoff-inputs           every file under build/ that the sign-off
+#                          configurations name is built by make signoff
+# signoff-inputs-selftest  the same check with signoff's prerequisites
+#                          removed, which must fail
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff signoff-inputs signoff-inputs-selftest
 
 HANDOFF         := $(BUILD)/handoff
 SIGNOFF_RELEASE := $(BUILD)/signoff
@@ -81,3 +85,21 @@ signoff: $(SIGNOFF_INPUTS)
 	echo "tile: $$(tail -n 1 $(SIGNOFF_RELEASE)/ibis_tile.log)"; \
 	echo "top:  $$top_verdict"; \
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Inputs of the release sign-off
+# ----------------------------------------------------------------------------
+
+# Both read make's plan for make signoff and run no stage.
+signoff-inputs:
+	@python3 scripts/check_signoff_inputs.py
+
+# With SIGNOFF_INPUTS empty, make signoff builds nothing before the runs, and
+# every file must be reported missing.
+signoff-inputs-selftest:
+	@out=$$(python3 scripts/check_signoff_inputs.py SIGNOFF_INPUTS= 2>&1); rc=$$?; echo "$$out"; \
+	[ $$rc -eq 1 ] || { echo "signoff-inputs-selftest FAIL: the check exited with $$rc"; exit 1; }; \
+	echo "$$out" | grep -q "^MISSING build/ibis_tile/synth/ibis_tile.v$$" && \
+	echo "$$out" | grep -q "^MISSING build/ibis_top/gds/ibis_top.gds$$" || \
+	  { echo "signoff-inputs-selftest FAIL: the check failed without naming the files"; exit 1; }; \
+	echo "signoff-inputs-selftest PASS: with no prerequisites the check fails and names the missing files"

@@ -37,6 +37,8 @@ verdict() {
 
 # Function checks on the sources
 step lock               signoff lock
+step signoff-inputs     make signoff-inputs
+step signoff-inputs-fault make signoff-inputs-selftest
 step tile-function      verdict "$log_dir/tile-function" signoff/ibis_tile.toml --only lock,design,bench,coverage,mutants -j 8
 step top-function       verdict "$log_dir/top-function"  signoff/ibis_top.toml  --only lock,design,bench,coverage,mutants -j 8
 step four-state-fault   make four-state-selftest

@@ -156,7 +156,7 @@ the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks and coverage at both levels, the virus clauses, both levels through routing, GDS and views, the floorplan and slack checks, equivalence, chain files, scan shift, the scan input proof, reset, flat timing, SLVT share and IR at every clock cell, each check with a run on a planted fault |
+| `make ci` | the test command: the files that `make signoff` builds, sign-off's function checks and coverage at both levels, the virus clauses, both levels through routing, GDS and views, the floorplan and slack checks, equivalence, chain files, scan shift, the scan input proof, reset, flat timing, SLVT share and IR at every clock cell, each check with a run on a planted fault |
 | `make tile-finish`, `make top-finish` | the flow of one level through fill and the per-mode reports; the top's runs an ECO stage (`make top-eco`) on the kit's extraction first |
 | `make tile-gds`, `make top-gds` | GDS of each level, the tile's merged into the top's |
 | `make tile-views`, `make top-views` | hand-off views: abstract LEF and Liberty at SS, TT and FF; the netlist, SPEF and SDC lie in `build/LEVEL/finish` and `build/LEVEL/views` |
@@ -165,7 +165,7 @@ the protocol models.
 | `make tile-virus`, `make top-virus`, `make virus-activity` | the power virus of each level with a figure for each clause, and the activity of its steady window on the final netlists with the power it gives at TT and 1.25 times |
 | `make tile-chains`, `make top-chains` | the chain definition files written from the finished databases, which the scan-shift runs read |
 | `make scan-input-proof` | shows that every `scan_in` bit reaches only scan flops' SI pins behind `scan_en`, the proof of the false path in func and capture |
-| `make signoff`, `make handoff` | the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` applies the release bars), then the hand-off folder with its manifest ([doc/handoff.rst](doc/handoff.rst)) |
+| `make signoff`, `make handoff` | both levels built through finish, GDS and the tile's views where they are missing or out of date, then the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` applies the release bars); then the hand-off folder with its manifest ([doc/handoff.rst](doc/handoff.rst)). Sign-off reads `build/`, so `make signoff` stops when `BUILD` names another folder; `make signoff-inputs` checks that it builds every file that the sign-off configurations name, and `make signoff-inputs-selftest` fails that check with the prerequisites removed |
 | `make tile-four-state`, `make top-four-state` | control outputs known after reset from an unknown start |
 | `make flat-timing`, `make cell-share` | timing of the top with the eight tile netlists and their parasitics, which fails on negative setup or hold slack in any mode that `signoff/pending` does not list (rows `ibis_top_flat_MODE_setup` and `ibis_top_flat_MODE_hold`), SLVT share and utilization; `make flat-timing-selftest` fails it on a planted hold miss of -0.1 ps |
 | `make tile-ir`, `make top-ir-levels` | static drop of each level and of both together at every clock cell, with a map for each instance |
