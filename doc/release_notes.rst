@@ -90,6 +90,12 @@ These items are open in release 1.3.
 - The top counts 89,654 cells against 78,337 in release 1.2, most of them
   buffers that placement adds on the cluster wires.
 - Sign-off's DRC deck ran on sampled windows of each die.
+- ``make signoff`` in a checkout of this release starts the sign-off runs
+  without building anything, so in a clean checkout every check that reads
+  a build file fails and the tile's run ends in SIGNOFF FAIL. Build both
+  levels first with ``make tile-finish tile-gds tile-views top-finish
+  top-gds``. On main from commit ``1c19d10`` on, ``make signoff`` builds
+  these files itself.
 
 2 Release 1.2
 =============

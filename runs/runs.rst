@@ -373,6 +373,18 @@ V8     dbad743   .ci/run on a clean clone, empty HOME, default    35 of 35 steps
                  cores 0-7, with the new bench tests              GDS SHA-256 equal to T21's at both levels
 H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree clean; both verdicts SIGNOFF
                  sign-off runs G51 and G50                        PASS; top GDS 8efc013595568049
+T23    1c19d10   both levels built by make signoff in a clean     DEF and GDS SHA-256 equal to T21's at both
+                 clone, empty HOME, 8 threads                     levels; tile in under 4 min, top by 19 min
+G53    1c19d10   whole sign-off run, tile T23, by make signoff    SIGNOFF PASS, 27 checks (lock N/A, no locked
+                 in the clean clone, -j 8                         limits beside the clone), every figure as
+                                                                  G51; 1,465 s
+G54    1c19d10   whole sign-off run, top T23, by make signoff     no verdict: 26 checks passed, none failed,
+                 after G53, -j 8, with the new top tests          after about 17,500 s; routing, levels, goals,
+                                                                  record had not reported
+G55    1c19d10   sign-off lock check alone, tile, in the clean    PASS, 2 of 2 items
+                 clone of T23
+V9     0f4b983   .ci/run on a clean clone, empty HOME, cores      37 of 37 steps pass in about 67 min; DEF and
+                 7-14, with signoff-inputs and its fault          GDS SHA-256 equal to T21's at both levels
 =====  ========  ===============================================  ==============================================
 
 2 Records
@@ -397,3 +409,4 @@ H5     ecf38f3   make handoff on T21, release 1.3, reading the    67 files, tree
   to F12, I20, I21, P10, G45, G46, G47 to G51, T22, V7)
 - `Release 1.3 and further sign-off draws <r12_release.rst>`_ (I22, I23, H5, D1 to D8, M11 to M16,
   G52, V8)
+- `make signoff from a clean checkout <r13_make_signoff.rst>`_ (T23, G53 to G55, V9)
