@@ -378,9 +378,9 @@ T23    1c19d10   both levels built by make signoff in a clean     DEF and GDS SH
 G53    1c19d10   whole sign-off run, tile T23, by make signoff    SIGNOFF PASS, 27 checks (lock N/A, no locked
                  in the clean clone, -j 8                         limits beside the clone), every figure as
                                                                   G51; 1,465 s
-G54    1c19d10   whole sign-off run, top T23, by make signoff     no verdict: 26 checks passed, none failed,
-                 after G53, -j 8, with the new top tests          after about 17,500 s; routing, levels, goals,
-                                                                  record had not reported
+G54    1c19d10   whole sign-off run, top T23, by make signoff     SIGNOFF PASS, 30 checks: setup +15.5 ps at
+                 after G53, -j 8, with the new top tests          SS, hold +3.4 ps at FF, 628.3 mW, ir 1.318%
+                                                                  VDD, 1.590% VSS, as G50; about 18,000 s
 G55    1c19d10   sign-off lock check alone, tile, in the clean    PASS, 2 of 2 items
                  clone of T23
 V9     0f4b983   .ci/run on a clean clone, empty HOME, cores      37 of 37 steps pass in about 67 min; DEF and

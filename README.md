@@ -62,8 +62,8 @@ tile, `filter_steps`, `eject_ties` and `mark_wait` at the top; record
 draw leaves one survivor at each level, and neither can change an output
 (M13, M14). Sign-off's own draw reads as before, the tile's whole run at
 commit `771c929` gives **SIGNOFF PASS** with 28 checks (G52), and the top's
-design, bench, coverage, gate-level and mutant checks pass there (M15) and
-at `1c19d10` (G54, below). Five more draws of
+design, bench, coverage, gate-level and mutant checks pass there (M15); the
+top's whole run with these tests is G54 at `1c19d10`, below. Five more draws of
 the tile's DRC windows and three of the top's pass (D1 to D8). A CI dry
 run of `dbad743` on a clean clone (V8) passes 35 of 35 steps with the new
 tests and rebuilds both levels with T21's checksums.
@@ -77,11 +77,9 @@ configurations name, and fails with the prerequisites removed (commit
 In a clean clone of `1c19d10`, `make signoff` built both levels with
 T21's checksums (build T23), and the tile's run gave **SIGNOFF PASS** (G53,
 27 checks; its lock check read N/A with no locked limits beside the clone,
-and passes when run alone there, G55). The top's run that followed had passed 26 checks and failed none when this
-status was written (G54: among them bench, mutants, gatesim, slack, power,
-ir, drc, lvs and exceptions), and had not ended: routing, levels, goals and
-record had not reported, so it has no verdict yet.
-A CI dry run of `0f4b983` on a clean clone (V9) passes 37 of 37 steps and rebuilds both levels with
+and passes when run alone there, G55). The top's run that followed gave **SIGNOFF PASS** with 30 checks and G50's
+figures (G54), so both levels are signed off on `1c19d10` with the new
+bench tests. A CI dry run of `0f4b983` on a clean clone (V9) passes 37 of 37 steps and rebuilds both levels with
 T21's checksums.
 
 What stays open, here and in the release notes:
@@ -117,10 +115,6 @@ What stays open, here and in the release notes:
   unable to change an output by reasoning, which sign-off's proof did not
   settle. Bits 4 to 7 of a counter's eviction step are checked at one
   counter a bank.
-- The top's whole run from a clean checkout (G54, `make signoff` at
-  `1c19d10`) had not ended when this status was written: 26 checks passed,
-  none failed, and routing, levels, goals and record had not reported. The
-  last top verdict is G50's SIGNOFF PASS at `ecf38f3`, on the same layout.
 - Sign-off's DRC deck runs on sampled windows of each die. Six draws at the
   tile and four at the top pass (G51, G50, D1 to D8), and the windows that
   they cover together were not counted.
